@@ -66,3 +66,8 @@ max = 16
 figure = "burst_pass_overhead_cycles"
 value = "bench_burst_pass_cycles - 2400 / bench_lanes"
 max = 20
+
+# Outline, fixed at RTL freeze: a 1.6 to 1 rectangle at 46% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 4592700

@@ -13,11 +13,6 @@ synth = "$work/results/ihp-sg13g2/ulrx_slice/base/1_2_yosys.v"
 odb = "$work/results/ihp-sg13g2/ulrx_slice/base/6_final.odb"
 gds = "$work/results/ihp-sg13g2/ulrx_slice/base/6_final.gds"
 
-# The die, fixed at RTL freeze: 2,700 x 1,701 um
-[[goal]]
-figure = "die_area_um2"
-max = 4592700
-
 # The kit's extra rules take over an hour on a die of this size; the main deck runs in full
 [decks]
 extra_rules = false
