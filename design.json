@@ -21,6 +21,7 @@
     "rtl/dec_reencode.sv",
     "rtl/dec_survivor.sv",
     "rtl/dec_top.sv",
+    "rtl/eq_angle.sv",
     "rtl/eq_channel.sv",
     "rtl/eq_lane.sv",
     "rtl/eq_pass_counter.sv",
@@ -35,6 +36,7 @@
     "rtl/reset_ctrl.sv",
     "rtl/reset_sync.sv",
     "rtl/smp_ingress.sv",
+    "rtl/smp_bank_read.sv",
     "rtl/smp_store.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_256x64.sv",

@@ -7,7 +7,9 @@ by step, its budgets were recomputed, and only faults that could be shown with a
 kept. Findings 1 to 10 come from that review and are fixed in the plan unless the table gives the
 reason for none. Findings 11 to 14 came from a second reading, after the design plan had changed the
 architecture, and rows 15 to 17 are decisions that the design plan made where the architecture plan
-was silent. Rows 18 to 20 were found by the reference model, the testbench and the first placement.
+was silent. Rows 18 to 20 were found by the reference model, the testbench and the first placement,
+rows 21 to 23 by the first routed layout and its sign-off run (s1), and row 24 by a review of the RTL change
+that followed.
 
 The last column names the check that covers each row. Runs written as ``test=NAME`` are testbench runs,
 which CI runs on every landing. Flow runs are recorded in ``runs/``, and ``scripts/check_floorplan`` is
@@ -208,8 +210,10 @@ the floorplan check that CI runs on the placed design. A check marked (planned) 
        (``u_eq.u_est_reader.angle[10]`` and ``[11]``). ECO B would then add 12 flops for the increment
        register and 10 for the missing angle bits, 22 against the limit of 16.
      - high
-     - Not fixed yet. The base needs the estimator's angle kept at 12 bits, which is an RTL change after
-       freeze and a new implementation. Until then the ECO readiness check fails on it.
+     - Each reader's angle register and 12-bit adder form the module ``eq_angle``, which synthesis keeps
+       as a level of hierarchy, so the constant start and step are not folded and all 12 estimator
+       flops stay (``u_eq.u_est_reader.u_angle/angle[11:0]``). ECO B then adds the 12 flops of its
+       register and no angle flops. This is an RTL change after freeze and needs a new implementation.
      - ``make eco-ready``, check "estimator angle".
    * - 22
      - The tree builder balanced some clock gates' branches late. In run r2 the equalizer's weight
@@ -226,6 +230,17 @@ the floorplan check that CI runs on the placed design. A check marked (planned) 
      - A few long nets in the sample store's bank select showed only on the routed wires: a nor3_1 drove
        0.21 pF with a 4 ns slew, 2.1 ns of setup miss in run r2.
      - medium
-     - Slew and capacitance are repaired on global-route parasitics and again in the timing ECO on the
-       extracted layout.
-     - Runs r1 and r2.
+     - The store's structure is changed (RTL after freeze, for run s1): each bank registers a one-hot
+       select bit per reader at issue, which gates that bank's read register locally, and an OR over the
+       banks feeds the reader's response register. No 4-bit bank number reaches every bank any more.
+     - Runs r6 and later, slack and capacitance on the store's nets.
+   * - 24
+     - Review of the change in row 23: flat synthesis merged each bank's AND with another bank's term of
+       the OR into one a22oi or a221oi cell. 250 such cells combined two banks, 121 of them a north bank
+       with a south bank (banks 0 and 9, 1.5 mm apart, in 20 cells), so each select bit reached 143 to 194
+       cells across the die and the long select nets came back.
+     - high
+     - Each bank's read register, clock gate, select bits and AND gates form the module
+       ``smp_bank_read``, which synthesis keeps as a level of hierarchy, so only the gated words leave a
+       bank. Banks 0 to 5 and banks 6 to 9 are merged separately and meet at the reader.
+     - Runs r6 and later, the select nets' capacitance.

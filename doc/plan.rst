@@ -14,9 +14,11 @@ This document is the specification. What is seen at the ports and registers is i
 specification. Every number that the reference model and the testbench need is given here once.
 The block is implemented flat, as one level, at 137 MHz (7.30 ns) in IHP SG13G2.
 
-The RTL is frozen at commit a5aa11f, the last change to ``rtl/``. Since then an RTL change needs a
-reason from a report, a review finding or a failing test, written in its commit message. The two ECOs
-are patches applied to a copy of the frozen RTL, never edits of it.
+The RTL was frozen at commit a5aa11f. Since then an RTL change needs a reason from a report, a review
+finding or a failing test, written in its commit message. Two such changes followed the first sign-off
+run (s1): the sample store's per-bank select (review findings 23 and 24) and the kept angle
+accumulators (finding 21). The two ECOs are patches applied to a copy of the base RTL, never edits of
+it.
 
 Block formats
 =============
@@ -118,9 +120,18 @@ short burst never shifts the bursts after it.
 
 Each bank is a 256 x 64 single-port SRAM with a read register beside it. A read takes three cycles
 from the accepted request: address register to the macro pins, the macro read (5.15 to 5.3 ns at the
-slow corner), the bank read register, and the bank select register. Writes take precedence at a
+slow corner), the bank read register, and the reader's response register. Writes take precedence at a
 bank, then the equalizer's reader, then the estimator's reader. Both readers ask for at most one word
 every four cycles and keep a short prefetch queue, so a conflict costs latency, never throughput.
+
+The banks lie up to 1.5 mm apart, so the response is not selected by a bank number. Instead, when a
+request is accepted, each bank registers one select bit per reader, and the bit follows the read
+through a second register. In the third cycle the bit gates its own bank's read register. Banks 0 to
+5 are merged by an OR in channel N and banks 6 to 9 in channel S, and the two meet at the reader's
+response register. The read register, its clock gate, the select bits and the gates of one bank form
+the module ``smp_bank_read`` (``u_store.g_read[N].u_read``), which synthesis keeps as a level of
+hierarchy, because a flat netlist merged one bank's gate with another bank's term of the OR and so
+stretched the select nets across the die. Only the gated words leave a bank.
 
 Store ownership
 ---------------
@@ -205,6 +216,18 @@ Sample fetch
   (mod 4096), where phi is the burst's stored phase. The angle accumulator loads phi at the start of
   each burst and is a pipeline stage of its own, with at least 2.5 ns of setup slack, because ECO B
   adds a 12-bit per-symbol increment there.
+
+Kept angle accumulators
+  Each reader's accumulator (its 12-bit angle register and 12-bit adder) is the module ``eq_angle``,
+  which synthesis keeps as a level of hierarchy (``keep_hierarchy``), so its start angle and step
+  (1024) stay inputs and are not folded. Without the boundary the estimator's accumulator shrinks
+  to its two top bits, because its start is 0 and its low 10 bits never change in the base. ECO B
+  advances both readers' angles by the increment, and with the full registers and adders already
+  placed it adds only the increment register and the logic that forms the step and the start
+  angles. Each kept module synthesizes to 122 cells, 12 of them flops. Against the folded
+  accumulators this costs 10 flops, and the whole netlist's cell count stays within the variation
+  of synthesis. The placed netlist is still flat, and the flops
+  are named ``u_eq.u_eq_reader.u_angle/angle[11:0]`` and ``u_eq.u_est_reader.u_angle/angle[11:0]``.
 
 References
   The state after symbol n is S_n = 8 b_n + 4 b_n-1 + 2 b_n-2 + b_n-3. The branch into S_n from its

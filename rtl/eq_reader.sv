@@ -241,12 +241,13 @@ module eq_reader #(
 
   clock_gate u_angle_gate (.clk(clk), .enable(emit), .scan_en(scan_en), .gclk(angle_clk));
 
-  always_ff @(posedge angle_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      angle <= 12'd0;
-    end else begin
-      angle <= head_first_sample ? angle_start : angle + 12'd1024;
-    end
-  end
+  eq_angle u_angle (
+    .clk   (angle_clk),
+    .rst_n (rst_n),
+    .load  (head_first_sample),
+    .start (angle_start),
+    .step  (12'd1024),
+    .angle (angle)
+  );
 
 endmodule

@@ -2,8 +2,10 @@
 //
 // Each cycle every bank serves at most one access: the ingress write first, then reader 0 and then reader 1.
 // The accepted requests drive the macro pins in the same cycle, and the macro reads at the end of it. The data
-// lands in the read register beside its bank one cycle later and in the reader's bank select register the cycle
-// after that, so a response comes exactly three cycles after its request was taken.
+// lands in the read register beside its bank one cycle later and in the reader's response register the cycle
+// after that, so a response comes exactly three cycles after its request was taken. Each bank carries its own
+// one-hot select bit per reader, which gates its read register onto an OR across the banks, so no select net
+// has to reach every bank.
 module smp_store (
   input  logic             clk,
   input  logic             rst_n,
@@ -49,7 +51,8 @@ module smp_store (
   assign take        = rd_valid & rd_ready;
 
   // Macro pins
-  logic [9:0] read_hit;
+  logic [9:0]      read_hit;
+  logic [9:0][1:0] reader_hit;
 
   for (genvar bank = 0; bank < 10; bank++) begin : g_pins
     logic write_hit;
@@ -60,6 +63,7 @@ module smp_store (
     assign reader0_hit    = take[0] && rd_bank[0] == 4'(bank);
     assign reader1_hit    = take[1] && rd_bank[1] == 4'(bank);
     assign read_hit[bank] = reader0_hit || reader1_hit;
+    assign reader_hit[bank] = {reader1_hit, reader0_hit};
 
     assign bank_men[bank]  = write_hit || reader0_hit || reader1_hit;
     assign bank_wen[bank]  = write_hit;
@@ -68,11 +72,9 @@ module smp_store (
     assign bank_addr[bank] = write_hit ? wr_addr : (reader0_hit ? rd_addr[0] : rd_addr[1]);
   end
 
-  // Bank read registers
-  // Each register takes the macro output straight, with its clock gated on in the cycle after a read only,
-  // because the read access leaves no time for a select in front of it.
-  logic [9:0]       read_issued;
-  logic [9:0][63:0] read_data;
+  // Bank read registers and selects
+  logic [9:0]            read_issued;
+  logic [9:0][1:0][63:0] read_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,28 +85,19 @@ module smp_store (
   end
 
   for (genvar bank = 0; bank < 10; bank++) begin : g_read
-    logic        read_clock;
-    logic [63:0] data;
-
-    clock_gate u_gate (
-      .clk     (clk),
-      .enable  (read_issued[bank]),
-      .scan_en (scan_en),
-      .gclk    (read_clock)
+    smp_bank_read u_read (
+      .clk         (clk),
+      .scan_en     (scan_en),
+      .read_issued (read_issued[bank]),
+      .reader_hit  (reader_hit[bank]),
+      .dout        (bank_dout[bank]),
+      .selected    (read_data[bank])
     );
-
-    always_ff @(posedge read_clock) begin
-      data <= bank_dout[bank];
-    end
-
-    assign read_data[bank] = data;
   end
 
-  // Bank select per reader
-  logic [1:0]      issued;
-  logic [1:0][3:0] issued_bank;
-  logic [1:0]      pending;
-  logic [1:0][3:0] pending_bank;
+  // Response per reader
+  logic [1:0] issued;
+  logic [1:0] pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,14 +111,27 @@ module smp_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    issued_bank  <= rd_bank;
-    pending_bank <= issued_bank;
-  end
-
   for (genvar reader = 0; reader < 2; reader++) begin : g_select
     logic        select_clock;
+    logic [63:0] selected;
     logic [63:0] data;
+
+    // Banks 0 to 5 merge in channel N and banks 6 to 9 in channel S, then meet at the reader
+    logic [63:0] north;
+    logic [63:0] south;
+
+    always_comb begin
+      north = '0;
+      for (int bank = 0; bank < 6; bank++) begin
+        north = north | read_data[bank][reader];
+      end
+      south = '0;
+      for (int bank = 6; bank < 10; bank++) begin
+        south = south | read_data[bank][reader];
+      end
+    end
+
+    assign selected = north | south;
 
     clock_gate u_gate (
       .clk     (clk),
@@ -135,7 +141,7 @@ module smp_store (
     );
 
     always_ff @(posedge select_clock) begin
-      data <= read_data[pending_bank[reader]];
+      data <= selected;
     end
 
     assign rsp_data[reader] = data;

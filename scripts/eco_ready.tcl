@@ -23,9 +23,9 @@ proc check {name body} {
 }
 
 # Design names
-set angle_prefix u_eq.u_eq_reader.angle
+set angle_prefix u_eq.u_eq_reader.u_angle/angle
 set angle_width 12
-set estimator_angle_prefix u_eq.u_est_reader.angle
+set estimator_angle_prefix u_eq.u_est_reader.u_angle/angle
 set rotator_prefix u_eq.g_rotator.u_rotator
 set rotator_stages 4
 set enable_registers {u_comb.acc_valid u_comb.acc_first u_comb.acc_energy}
@@ -160,7 +160,7 @@ check "angle accumulator" {
 
 # Estimator's saved angle
 # The estimator's samples pass the same rotator with an angle of their own, which the ramp must also advance.
-# In the base it starts at zero and steps by 1024, so synthesis may keep only its top bits.
+# In the base it starts at zero and steps by 1024, so only the kept boundary of its accumulator holds all 12 bits.
 check "estimator angle" {
   if {!$loaded} { error "no database" }
   set bits {}

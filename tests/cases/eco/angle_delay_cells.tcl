@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 foreach inst [$block getInsts] {
-  if {[string match {u_eq.u_eq_reader.angle\[0\]*} [string map {\\ {}} [$inst getName]]]
+  if {[string match {u_eq.u_eq_reader.u_angle/angle\[0\]*} [string map {\\ {}} [$inst getName]]]
       && [[$inst getMaster] isSequential]} {
     set flop $inst
   }
