@@ -45,10 +45,10 @@ picture: place
 # changes, so a stage is redone when its inputs' content changes and not when only their dates do.
 STAMPS = $(FLOW_WORK)/stamps
 STAMP_synth = design.json flow/config.mk constraints/ulrx_slice.sdc $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-STAMP_floorplan = flow/outline.mk flow/floorplan.tcl flow/ties.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/check_layout.tcl
+STAMP_floorplan = flow/outline.mk flow/floorplan.tcl flow/macro_pins.tcl flow/read_registers.tcl flow/ties.tcl flow/tapcell.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/check_layout.tcl
 STAMP_place = flow/pins.tcl flow/place.tcl
 STAMP_cts = flow/cts.tcl
-STAMP_grt = flow/route.mk flow/antenna_diodes.tcl
+STAMP_grt = flow/route.mk flow/global_route.tcl flow/layer_rc.tcl flow/antenna_diodes.tcl
 STAMP_eco = flow/eco.tcl
 STAMP_eco_route = flow/eco_route.tcl
 .PHONY: FORCE

@@ -46,7 +46,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export MACRO_HALO = 40
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/ties.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/macro_pins.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

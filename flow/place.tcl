@@ -27,6 +27,23 @@ proc synchronizer_first_stage {inst} {
   return [regexp {\.stage1(\$|$)} [$inst getName]]
 }
 
+# A bank's read register, which the tree clocks after its macro on purpose (flow/cts.tcl)
+proc bank_read_register {inst} {
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [set net [$data getNet]] eq "NULL"} { return 0 }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] isBlock] && [string match u_bank* [[$pin getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A chain's last register drives a scan output, whose budget counts from the mean clock arrival
+proc bad_chain_end {inst} {
+  return [expr {[synchronizer_first_stage $inst] || [bank_read_register $inst]}]
+}
+
 # Registers by clock
 set registers(clk) {}
 set registers(clk_reg) {}
@@ -49,8 +66,11 @@ proc chains_of {registers count} {
     set up [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]} }}} [lrange $strip 0 [expr {$half - 1}]]]
     set down [lsort -decreasing -command {apply {{a b} { expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]} }}} [lrange $strip $half end]]
     set order [concat $up $down]
-    # A chain never ends on a synchronizer's first stage: the crossing check allows that stage to feed only its second
-    while {[synchronizer_first_stage [lindex $order end]]} {
+    # A chain never ends on a synchronizer's first stage, which the crossing check allows to feed only its second,
+    # nor on a bank read register, which is clocked late on purpose and would set the scan output's budget apart
+    set turns 0
+    while {[bad_chain_end [lindex $order end]]} {
+      if {[incr turns] > [llength $order]} { error "scan: chain $chain has no register that can end it" }
       set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
     }
     lappend chains $order
@@ -131,6 +151,62 @@ foreach order $chains {
   puts "scan: chain $chain has [llength $order] registers"
   incr chain
 }
+
+# Shared tie cells
+# Placement gives every tied pin its own tie cell, 4,156 tie-high cells on the reset pins of flops without a
+# reset in run s1. The loads of the movable ties are split by location, halving along the longer side each time,
+# into groups of at most eight, the kit's fanout limit, and each group keeps one tie at its middle load.
+proc groups_of {loads} {
+  if {[llength $loads] <= 8} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {8 * (([llength $loads] + 15) / 16)}]
+  return [concat [groups_of [lrange $sorted 0 [expr {$half - 1}]]] [groups_of [lrange $sorted $half end]]]
+}
+
+foreach {master output} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set ties {}
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master || [$inst getPlacementStatus] eq "FIRM"} continue
+    set net [[$inst findITerm $output] getNet]
+    if {$net eq "NULL" || [$net getBTermCount] > 0} continue
+    lappend ties $inst
+    foreach pin [$net getITerms] {
+      if {[$pin getInst] eq $inst} continue
+      lassign [[$pin getInst] getLocation] x y
+      lappend loads [list $pin $x $y]
+    }
+  }
+  if {![llength $loads]} continue
+  set groups [groups_of $loads]
+  if {[llength $groups] > [llength $ties]} { error "ties: [llength $groups] groups for [llength $ties] $master cells" }
+  set kept 0
+  foreach group $groups {
+    set tie [lindex $ties $kept]
+    set net [[$tie findITerm $output] getNet]
+    foreach load $group {
+      set pin [lindex $load 0]
+      if {[$pin getNet] ne $net} {
+        $pin disconnect
+        $pin connect $net
+      }
+    }
+    set middle [lindex [lsort -integer -index 1 $group] [expr {[llength $group] / 2}]]
+    $tie setLocation [lindex $middle 1] [lindex $middle 2]
+    $tie setPlacementStatus PLACED
+    incr kept
+  }
+  foreach tie [lrange $ties $kept end] {
+    set net [[$tie findITerm $output] getNet]
+    odb::dbInst_destroy $tie
+    if {[$net getITermCount] + [$net getBTermCount] == 0} { odb::dbNet_destroy $net }
+  }
+  puts "ties: [llength $loads] pins on $master share $kept cells in place of [llength $ties]"
+}
+
 global_connect
 
 source [file join [file dirname [info script]] check_layout.tcl]

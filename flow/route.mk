@@ -1,11 +1,12 @@
 # Receiver slice, OpenROAD-flow-scripts settings from global routing on (included by flow/config.mk)
 
 # Global routing
-# Antenna diodes at the memories' edges first (flow/antenna_diodes.tcl). Then the flow's repair on global-route
+# Wire RC per corner at sign-off's extraction (flow/layer_rc.tcl) and antenna diodes at the memories' edges
+# first (flow/antenna_diodes.tcl). Then the flow's repair on global-route
 # parasitics: the placement estimate missed long wires, which left a nor3_1 on 0.2 pF with a 3.9 ns slew
 # (run r1, -1.65 ns), so slew and capacitance are repaired here, and setup and hold with them. Antenna repair
 # runs after global and after detailed routing.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

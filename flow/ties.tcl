@@ -1,14 +1,15 @@
 # Shared tie cells at the macros' pin edges, after macro placement
 # The flow gives each tied pin its own tie cell, about 2,900 of them at the macros' pin edges. They are shared
-# instead, eight pins to a cell by the kit's fanout limit, and fixed in the first rows outside the halo (tie-low
-# cells in the first, tie-high in the second), because the placer would pull them into the halo after the pins.
+# instead, eight pins to a cell by the kit's fanout limit, and fixed in the third and fourth rows outside the halo
+# (tie-low cells in the third, tie-high in the fourth), because the placer would pull them into the halo after the
+# pins. The first two rows hold the macros' read registers (flow/floorplan.tcl).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set fanout 8
 set site [ord::microns_to_dbu 0.48]
 set row [ord::microns_to_dbu 3.78]
 set row_origin [$core yMin]
-set outside 1
+set outside 3
 set row_orient {}
 foreach cell_row [$block getRows] {
   dict set row_orient [lindex [$cell_row getOrigin] 1] [$cell_row getOrient]

@@ -225,6 +225,62 @@ if {!$halo_faults} {
     $halo_target [llength $halos] [expr {100 * $intruding_area / $halo_area}]]
 }
 
+# Keep-outs at the back and side edges: no row within one row's height above or below a macro, nor within
+# eight sites beside it, where the cells' n-well would come closer to the macro's than the kit's 1.8 um (NW.b1)
+set keepout_y 3.78
+set keepout_x 3.84
+set keepout_faults {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [box $inst] x0 y0 x1 y1
+  foreach cell_row [$block getRows] {
+    set area [$cell_row getBBox]
+    set rx0 [um [$area xMin]]
+    set ry0 [um [$area yMin]]
+    set rx1 [um [$area xMax]]
+    set ry1 [um [$area yMax]]
+    if {$rx0 < $x1 + $keepout_x - 0.005 && $rx1 > $x0 - $keepout_x + 0.005 && $ry0 < $y1 + $keepout_y - 0.005 && $ry1 > $y0 - $keepout_y + 0.005} {
+      lappend keepout_faults "[$cell_row getName] within the keep-out of [$inst getName]"
+    }
+  }
+}
+if {[llength $keepout_faults]} {
+  fault "[llength $keepout_faults] rows inside macro keep-outs, first [lindex $keepout_faults 0]"
+} else {
+  pass "no row within $keepout_y um above or below or $keepout_x um beside a macro"
+}
+
+# Read registers: every load of a macro's data output within the halo and two rows of its pin
+set read_reach [expr {$halo_target + 2 * $row_height + 20.0}]
+set read_faults {}
+set read_nets 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+    incr read_nets
+    set px [um [[$pin getBBox] xCenter]]
+    set py [um [[$pin getBBox] yCenter]]
+    foreach other [[$pin getNet] getITerms] {
+      set load [$other getInst]
+      if {$load eq $inst} continue
+      lassign [box $load] lx0 ly0 lx1 ly1
+      set distance [expr {abs(($lx0 + $lx1) / 2 - $px) + abs(($ly0 + $ly1) / 2 - $py)}]
+      if {$distance > $read_reach || ![$load isFixed]} {
+        lappend read_faults [format "%s/%s to %s: %.1f um%s" [$inst getName] [[$pin getMTerm] getName] [$load getName] \
+          $distance [expr {[$load isFixed] ? "" : ", not fixed"}]]
+      }
+    }
+  }
+}
+if {[llength $read_faults]} {
+  fault "[llength $read_faults] macro data outputs with a load beyond [format %.1f $read_reach] um, first [lindex $read_faults 0]"
+} elseif {$read_nets == 0} {
+  fault "no macro data output found"
+} else {
+  pass "$read_nets macro data outputs, each with its fixed load within [format %.1f $read_reach] um of the pin"
+}
+
 # Pin sides
 set side_faults 0
 set sides_found {}
@@ -288,6 +344,16 @@ proc source_of {net} {
   return {}
 }
 
+# A register whose data input a macro of the given name pattern drives
+proc macro_read_register {inst pattern} {
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [set net [$data getNet]] eq "NULL"} { return 0 }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} { return 0 }
+  set owner [$driver getInst]
+  return [expr {[[$owner getMaster] isBlock] && [string match $pattern [$owner getName]]}]
+}
+
 set scan_registers {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL"} { dict set scan_registers [$inst getName] 0 }
@@ -303,6 +369,10 @@ foreach port [$block getBTerms] {
   set last [lindex $found 1]
   if {[lindex $found 0] eq "register" && [regexp {\.stage1(\$|$)} [$last getName]]} {
     fault "chain $chain ends on the synchronizer first stage [$last getName]"
+    incr scan_faults
+  }
+  if {[lindex $found 0] eq "register" && [macro_read_register $last u_bank*]} {
+    fault "chain $chain ends on the bank read register [$last getName], which is clocked late on purpose"
     incr scan_faults
   }
   set length 0
