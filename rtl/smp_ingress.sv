@@ -294,13 +294,30 @@ module smp_ingress
     end
   end
 
+  // First word of the head sample's burst
+  // Looked up among the 64 constants rather than computed, because the multiply by 37 and the division by 10
+  // built a chain of about 25 gates behind the head select.
+  logic [3:0] first_bank;
+  logic [7:0] first_addr;
+
+  always_comb begin
+    first_bank = 4'd0;
+    first_addr = 8'd0;
+    for (int n = 0; n < 64; n++) begin
+      if (head_burst == 6'(n)) begin
+        first_bank = burst_first_bank(6'(n));
+        first_addr = burst_first_addr(6'(n));
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_count    <= 4'd0;
       address_count <= 8'd0;
     end else if (start_burst) begin
-      bank_count    <= burst_first_bank(head_burst);
-      address_count <= burst_first_addr(head_burst);
+      bank_count    <= first_bank;
+      address_count <= first_addr;
     end else if (word_done) begin
       if (bank_count == 4'd9) begin
         bank_count    <= 4'd0;
