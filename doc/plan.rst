@@ -425,6 +425,41 @@ The wrappers ``sram_256x64``, ``sram_64x64`` and ``sram_256x32`` tie the BIST in
 0 (with A_BIST_EN at 1 the macro takes its BIST port), tie A_BM and A_DLY to 1, and force the memory
 enable off while ``scan_en`` is high.
 
+Size
+====
+
+The architecture estimated about 34,000 logic cells at 8 lanes and set LANES to the allowed value
+nearest 32,000 placed cells. The first synthesis counted far more, so LANES went to 4, the lowest
+allowed value, and the estimate is corrected here from the measured counts rather than met. The table
+counts run r6's cells after global placement (``scripts/unit_cells.tcl``), before resizing and the
+clock tree. A logic cell of the flat netlist is counted with the unit of the nearest named cell that
+it drives, and the cells in front of a macro's inputs with the macro's unit. The planned figure at 4
+lanes takes 4 x 1,100 cells off the equalizer's estimate.
+
+============================ ============== ============== ================= =========
+unit                         estimate at 8  plan at 4      measured at 4     measured
+                             lanes          lanes          lanes (r6)        / plan
+============================ ============== ============== ================= =========
+sample ingress               800            800            2,611             3.3
+sample store                 2,500          2,500          6,056             2.4
+channel estimator            5,000          5,000          11,443            2.3
+equalizer                    16,500         12,100         18,078            1.5
+combiner                     1,200          1,200          1,262             1.1
+decoder                      6,000          6,000          16,776            2.8
+control and registers        2,000          2,000          2,046             1.0
+not traced to a unit                                       76
+total                        34,000         29,600         58,348            2.0
+============================ ============== ============== ================= =========
+
+Of the 58,348 cells, 7,381 are flops, 35,970 logic gates, 14,133 buffers and inverters, and 864 ties
+(shared eight pins to a cell). The estimate missed mainly the datapaths' buffers and inverters (a
+quarter of the cells in the flat netlist), the 64-bit read and write paths of the store and the
+estimator's correlators, and the decoder's traceback and re-encoder. The corrected plan at 4 lanes is
+the measured 58,300 cells at placement. The clock tree, timing repair, hold cells and antenna diodes
+then add about 15 to 20%, so about 68,000 to 70,000 cells are planned once routed (run r2 placed
+68,419). The specification's figure of 64,000 cells bounds the synthesized netlist, which the
+``size`` check holds to at most 1.5 times that figure.
+
 Floorplan
 =========
 

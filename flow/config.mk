@@ -67,9 +67,15 @@ export CTS_BUF_DISTANCE = 100
 # Timing repair runs in the hook instead, once the constraints are read again on the built tree, because the port
 # budgets count from the registers' mean clock arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
+# Each clock gate is copied for every group of up to eight of its registers before the tree (flow/clock_gates.tcl),
+# so that gated branches end in small local trees that the builder balances with the ungated leaves.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_gates.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export CTS_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.03
+# Setup repair without its rebuffering move: in runs r5 to r7 it strung 25 to 35 sg13g2_buf_1 cells in series on
+# one ingress path (about 3 ns, the worst path after the tree). Long nets are still buffered by repair_design.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split
 
 
 # Routing, fill and the final stages: their own file, so that their content stamp leaves the earlier stages alone

@@ -1,13 +1,26 @@
-# Clock tree report: insertion delay and skew, port and bank read registers against the tree, slack at both corners
+# Clock tree report: port, bank read and gated registers against the tree, clock-pin slew, slack at both corners
 
 read_db $::env(REPORT_DB)
 
-define_corners slow fast
+# Typical views for the clock-pin slew, which sign-off judges at that corner; the kit names each view by its corner
+if {[info exists ::env(REPORT_TYP_LIBS)]} {
+  set typical_libs $::env(REPORT_TYP_LIBS)
+} else {
+  set typical_libs [lmap lib $::env(REPORT_SLOW_LIBS) { string map {slow_1p08V_125C typ_1p20V_25C} $lib }]
+}
+foreach lib $typical_libs {
+  if {![file readable $lib]} { error "clock tree report: no typical view $lib" }
+}
+
+define_corners slow fast typ
 foreach lib $::env(REPORT_SLOW_LIBS) {
   read_liberty -corner slow $lib
 }
 foreach lib $::env(REPORT_FAST_LIBS) {
   read_liberty -corner fast $lib
+}
+foreach lib $typical_libs {
+  read_liberty -corner typ $lib
 }
 
 # The flow's own view of the constraints: scan is left free, as in repair
@@ -162,6 +175,136 @@ foreach bank [lsort -dictionary $banks] {
 }
 puts "read registers clocked before their bank: $late_banks bank and corner pairs"
 
+# Gated groups against the ungated registers
+# A group is a clock gate with the copies that flow/clock_gates.tcl made of it (names ending in _leafN). Its
+# registers' mean arrival must lie within the limit of the mean of the registers behind no gate at each corner.
+# 0.15 ns is 2% of the 7.3 ns period and less than the 0.22 ns setup uncertainty, which a group clocked late takes
+# from every path it launches. The bank read gates are left out: they are delayed behind their bank on purpose.
+set gated_limit 0.150
+proc clock_sinks {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *_buf_* $master] || [string match *_inv_* $master] || [string match *dly* $master]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend queue [$other getNet] }
+        }
+      } elseif {![string match *lgcp* $master] && ![$pin isSpecial]} {
+        lappend found [get_full_name [get_pins [$inst getName]/[[$pin getMTerm] getName]]]
+      }
+    }
+  }
+  return $found
+}
+
+set bank_readers {}
+foreach bank $banks {
+  foreach pin [[[ord::get_db_block] findInst $bank] getITerms] {
+    if {[string match A_DOUT* [[$pin getMTerm] getName]] && [$pin getNet] ne "NULL"} {
+      dict for {name pin} [registers_on [$pin getNet] forward] { dict set bank_readers [get_full_name $pin] 1 }
+    }
+  }
+}
+
+set groups {}
+set gate_counts {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  regsub {_leaf[0-9]+$} [$inst getName] {} group
+  dict lappend groups $group {*}[clock_sinks $output]
+  dict incr gate_counts $group
+}
+if {![dict size $groups]} { error "clock tree report: no clock gate" }
+
+set clk_arrivals {}
+dict for {pin by_corner} [dict get $registers clk] { dict set clk_arrivals [get_full_name $pin] $by_corner }
+set gated_pins {}
+dict for {group pins} $groups {
+  foreach pin $pins { dict set gated_pins $pin 1 }
+}
+foreach corner $corners {
+  set times {}
+  dict for {pin by_corner} $clk_arrivals {
+    if {![dict exists $gated_pins $pin]} { lappend times [dict get $by_corner $corner] }
+  }
+  if {![llength $times]} { error "clock tree report: no ungated register on clk" }
+  set ungated($corner) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+puts "\nGated groups against the ungated registers' mean (limit $gated_limit ns)"
+puts [format "ungated mean: slow %s, fast %s ns" [ns $ungated(slow)] [ns $ungated(fast)]]
+puts [format "%-44s %6s %5s %9s %9s %9s" group gates sinks "slow" "fast" "range"]
+set late_groups 0
+set worst_group 0.0
+dict for {group pins} $groups {
+  set gates [dict get $gate_counts $group]
+  set timed [lmap pin $pins { if {[dict exists $clk_arrivals $pin]} { set pin } else continue }]
+  if {![llength $timed]} { error "clock tree report: the registers of $group have no clk arrival" }
+  set delayed 1
+  foreach pin $timed {
+    if {![dict exists $bank_readers $pin]} { set delayed 0 }
+  }
+  set offsets {}
+  set spans {}
+  foreach corner $corners {
+    set times [lmap pin $timed { dict get $clk_arrivals $pin $corner }]
+    lappend offsets [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $ungated($corner)}]
+    lappend spans [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+  }
+  set note ""
+  if {$delayed} {
+    set note "bank read, not judged"
+  } else {
+    foreach corner $corners offset $offsets {
+      set worst_group [expr {max($worst_group, abs($offset))}]
+      if {abs([sta::time_sta_ui $offset]) > $gated_limit} {
+        incr late_groups
+        lappend breaches "gated group $group is [ns $offset] ns from the ungated registers' mean at $corner, limit $gated_limit"
+      }
+    }
+  }
+  puts [format "%-44s %6d %5d %9s %9s %9s  %s" $group $gates [llength $timed] [ns [lindex $offsets 0]] \
+    [ns [lindex $offsets 1]] [ns [tcl::mathfunc::max {*}$spans]] $note]
+}
+puts "gated groups [dict size $groups], largest offset [ns $worst_group] ns, over the limit: $late_groups group and corner pairs"
+
+# Clock-pin slew
+# Sign-off allows 150 ps at the typical corner on extracted wires. These are placement estimates, so the limit keeps
+# 20 ps for what the routed wires add.
+set slew_limit 0.130
+set clock_pins [sta::all_registers -clock_pins]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} { lappend clock_pins [get_pins [$inst getName]/CLK] }
+}
+set slews {}
+foreach pin $clock_pins {
+  set vertex [lindex [$pin vertices] 0]
+  set typical [$vertex slew_scenes_string rise [list [sta::find_scene typ]] max 0 4]
+  set slow [$vertex slew_scenes_string rise [list [sta::find_scene slow]] max 0 4]
+  lappend slews [list $typical $slow [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set over 0
+foreach entry $slews {
+  if {[lindex $entry 0] > $slew_limit} { incr over }
+}
+puts "\nClock-pin slew at typical and slow (ns, limit $slew_limit at typical)"
+foreach entry [lrange $slews 0 4] {
+  puts [format "%-60s %7.3f %7.3f" [lindex $entry 2] [lindex $entry 0] [lindex $entry 1]]
+}
+puts [format "clock pins %d, worst %.3f ns at typical, %.3f ns at slow, over the limit: %d" [llength $slews] \
+  [lindex $slews 0 0] [tcl::mathfunc::max {*}[lmap entry $slews { lindex $entry 1 }]] $over]
+if {$over} {
+  lappend breaches "$over clock pins over $slew_limit ns of slew at typical, worst [lindex $slews 0 2] at [lindex $slews 0 0] ns"
+}
+
 # Slack after repair
 puts "\nSetup at the slow corner"
 puts "worst slack max slow [ns [sta::worst_slack_scene [sta::find_scene slow] max]]"
@@ -171,6 +314,20 @@ puts "\nHold at the fast corner"
 puts "worst slack min fast [ns [sta::worst_slack_scene [sta::find_scene fast] min]]"
 puts "tns min fast [ns [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]]"
 report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end
+puts "\nPort paths, worst slack by start or end (ns)"
+puts [format "%-9s %-5s %-6s %9s  %s" paths corner check slack endpoint]
+foreach {side corner check} {from slow max to slow max from fast min to fast min} {
+  set ports [expr {$side eq "from" ? [all_inputs -no_clocks] : [all_outputs]}]
+  set path [lindex [find_timing_paths -$side $ports -path_delay $check -corner $corner] 0]
+  set slack -
+  set endpoint -
+  if {$path ne ""} {
+    set slack [ns [$path slack]]
+    set endpoint [get_full_name [$path pin]]
+  }
+  puts [format "%-9s %-5s %-6s %9s  %s" "$side port" $corner [expr {$check eq "max" ? "setup" : "hold"}] $slack $endpoint]
+}
+
 puts "\nWorst setup path"
 report_checks -path_delay max -corner slow -fields {slew cap fanout}
 puts "\nWorst hold path"
@@ -185,7 +342,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match *lgcp* [[$inst getMaster] getName]]} {
     lappend clock_nets [[$inst findITerm GCLK] getNet]
-  } elseif {[string match clkbuf* $name] || [string match clock_split* $name] || [string match bank*_read_delay* $name]} {
+  } elseif {[string match clkbuf* $name] || [string match clock_split* $name] || [string match bank*_read_delay* $name] ||
+            [string match clock_slew_buffer* $name]} {
     lappend clock_nets [[$inst findITerm X] getNet]
   }
 }
@@ -205,7 +363,7 @@ puts "clock nets [llength $clock_nets], largest fanout $largest, over $fanout_li
 
 # Cells that resizing, the tree and repair added
 puts "\nAdded cells by name, from resizing on"
-foreach prefix {clkbuf clkload clock_split bank hold rebuffer split wire} {
+foreach prefix {clkbuf clkload clock_split clock_slew bank hold rebuffer split wire} {
   set added($prefix) 0
 }
 foreach inst [$block getInsts] {
