@@ -74,13 +74,15 @@ set_output_delay {*}$register -min 0.0 [ports {scan_out[7]}]
 set_max_delay 7.30 -ignore_clock_latency -from [ports {rst_n rst_reg_n}]
 set_false_path -hold -from [ports {rst_n rst_reg_n}]
 
-# Scan enable and test mode into the register clock's registers (flow only)
+# Scan enable and test mode (flow only)
 # scan_en changes only between shift and capture, when the tester holds both clocks for at least one 40 ns test
-# cycle, and scan_mode only on entering or leaving test. Sign-off holds both constant in both modes. Their input
-# delay counts from clk's mean arrival, which the paths into clk_reg registers (chain 7, and the reset bypass into
-# their reset pins) cannot take back, so in the flow they get one register-clock period.
+# cycle. Its input delay counts from clk's mean arrival, which the paths into clk_reg registers (chain 7) cannot
+# take back, so in the flow they get one register-clock period. scan_mode changes only on entering or leaving
+# test, so its paths, which reach every reset pin through the reset bypass, get that period too. Sign-off holds
+# both constant in both modes, where neither bound applies.
 if {!([info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE])} {
-  set_max_delay 20.0 -from [ports {scan_en scan_mode}] -to [get_clocks clk_reg]
+  set_max_delay 20.0 -from [ports scan_en] -to [get_clocks clk_reg]
+  set_max_delay 20.0 -from [ports scan_mode]
 }
 
 # Crossings between clk and clk_reg

@@ -8,8 +8,8 @@ kept. Findings 1 to 10 come from that review and are fixed in the plan unless th
 reason for none. Findings 11 to 14 came from a second reading, after the design plan had changed the
 architecture, and rows 15 to 17 are decisions that the design plan made where the architecture plan
 was silent. Rows 18 to 20 were found by the reference model, the testbench and the first placement,
-rows 21 to 23 by the first routed layout and its sign-off run (s1), and row 24 by a review of the RTL change
-that followed.
+rows 21 to 23 by the first routed layout and its sign-off run (s1), row 24 by a review of the RTL change
+that followed, and rows 25 and 26 by the clock-tree runs after it.
 
 The last column names the check that covers each row. Runs written as ``test=NAME`` are testbench runs,
 which CI runs on every landing. Flow runs are recorded in ``runs/``, and ``scripts/check_floorplan`` is
@@ -221,11 +221,13 @@ the floorplan check that CI runs on the placed design. A check marked (planned) 
        placement and about 1.0 ns after it at global route, so the lanes' branch metrics missed setup
        by 0.7 ns after routing.
      - medium
-     - Open. Run r4 moved such gates' clock pins up the buffer chain ahead of them in ``flow/cts.tcl``
-       (three gates, setup met after the tree), but global route then read -1.22 ns (TNS -697.6 ns)
-       against r2's -0.71 ns (TNS -78.6 ns), worst on ``scan_en`` and ``reg_req`` port paths, so the
-       change was taken out again before its cause was read. The timing ECO repairs what it can.
-     - Runs r2 and r4 in ``runs/``.
+     - Run r4 moved such gates' clock pins up the buffer chain and made the port paths worse, because
+       their budgets count from the registers' mean arrival while a gate's enable is captured at its own
+       clock pin. Each clock gate is now copied for every group of up to eight of its registers and
+       placed among them before the tree (``flow/clock_gates.tcl``), so every gated branch ends in a
+       small local tree, and ``flow/report_cts.tcl`` fails on a gated group more than 0.15 ns from the
+       ungated registers' mean.
+     - Runs c2 and r10, ``make cts``.
    * - 23
      - A few long nets in the sample store's bank select showed only on the routed wires: a nor3_1 drove
        0.21 pF with a 4 ns slew, 2.1 ns of setup miss in run r2.
@@ -244,3 +246,18 @@ the floorplan check that CI runs on the placed design. A check marked (planned) 
        ``smp_bank_read``, which synthesis keeps as a level of hierarchy, so only the gated words leave a
        bank. Banks 0 to 5 and banks 6 to 9 are merged separately and meet at the reader.
      - Runs r6 and later, the select nets' capacitance.
+   * - 25
+     - After the tree in runs r8 and r9 the worst setup paths (-0.616 ns) ran from the ingress's head
+       select into ``bank_count`` and ``address_count`` through the multiply by 37 and division by 10 of
+       the burst's first store word, about 25 gates in series.
+     - medium
+     - The ingress selects among the 64 constant results instead, as the equalizer's readers already
+       did (RTL change after freeze).
+     - Run r10, slack on ``u_ingress``.
+   * - 26
+     - Setup repair's rebuffering move strung 25 to 35 ``sg13g2_buf_1`` cells in series on one ingress
+       path in runs r5 to r7, about 3 ns, and then stopped on it (-0.95 ns after the tree in r6).
+     - medium
+     - Setup repair runs without that move (``SETUP_MOVE_SEQUENCE``). Long nets are still buffered by
+       ``repair_design``.
+     - Run r9, no ``rebuffer`` cell after the tree.
