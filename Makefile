@@ -33,7 +33,14 @@ test: model-check
 	signoff run signoff/ulrx_slice.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-test
 
 # Continuous integration: the tests, then the flow through global placement with its checks
-ci: test ci-flow
+ci: test eco-benches ci-flow
+
+# Each ECO revision's testbench on its patched copy, and the gate count's bad inputs
+.PHONY: eco-benches
+eco-benches:
+	$(MAKE) --no-print-directory eco_a-bench
+	$(MAKE) --no-print-directory eco_b-bench
+	$(MAKE) --no-print-directory test-eco-count
 
 # Layout picture of the placed design
 picture: place

@@ -1,0 +1,290 @@
+# Layout ECO of revision A on the base's final database: the erase threshold, its compare and the read mux
+
+read_db $::env(ECO_BASE_DB)
+source $::env(FASTROUTE_TCL)
+source $::env(ECO_CONES)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set anchor_name {u_comb.acc_valid$_DFF_PN0_}
+
+# Names as the database keeps them, with the brackets escaped
+proc escaped {name} { return [string map {[ \\[ ] \\]} $name] }
+proc inst_of {name} {
+  foreach candidate [list $name [escaped $name]] {
+    set inst [$::block findInst $candidate]
+    if {$inst ne "NULL"} { return $inst }
+  }
+  error "eco: no instance $name in the base database"
+}
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Census before the change
+set before [dict create]
+set base_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match *decap* [$master getName]]} continue
+  incr base_cells
+  dict set before [$inst getName] [$inst getLocation]
+}
+puts "eco: base database with $base_cells cells besides fill"
+
+# The changed nets lose their wires further down, and a plain global route then gives guides only to nets
+# without wires, as in the timing ECO's routing
+remove_fillers
+
+# New gates, each with a net of its own on its output
+set created [dict create]
+set new_nets [dict create]
+foreach gate $eco_gates {
+  lassign $gate name master inputs outputs
+  set inst [odb::dbInst_create $block [$db findMaster $master] eco_a[string trim $name _]]
+  if {$inst eq "NULL"} { error "eco: cannot create $name ($master)" }
+  dict set created $name $inst
+  foreach output $outputs {
+    lassign $output pin net_name
+    set net [odb::dbNet_create $block eco_a_net[string trim $net_name _]]
+    [$inst findITerm $pin] connect $net
+    dict set new_nets "$name/$pin" $net
+  }
+}
+
+# New flops, scan flops like every register of the base, on the reset and scan enable of a base register
+# whose reset has the same source
+foreach flop $eco_flops {
+  lassign $flop name master net_name data reference
+  set scan_master [[[inst_of $reference] getMaster] getName]
+  set inst [odb::dbInst_create $block [$db findMaster $scan_master] [escaped $name]]
+  if {$inst eq "NULL"} { error "eco: cannot create $name ($scan_master)" }
+  dict set created $name $inst
+  set net [odb::dbNet_create $block [escaped $net_name]]
+  [$inst findITerm Q] connect $net
+  dict set new_nets "$name/Q" $net
+  foreach pin {RESET_B SCE} {
+    [$inst findITerm $pin] connect [[[inst_of $reference] findITerm $pin] getNet]
+  }
+}
+
+# Net that feeds an input: a new cell's output, a base cell's pin, a port or a macro pin
+proc source_net {source} {
+  lassign $source kind name pin
+  switch $kind {
+    new { return [dict get $::new_nets "$name/$pin"] }
+    pin - macro {
+      set net [[[inst_of $name] findITerm $pin] getNet]
+      if {$net eq "NULL"} { error "eco: $name/$pin drives no net in the base database" }
+      return $net
+    }
+    port {
+      foreach candidate [list $name [escaped $name]] {
+        set port [$::block findBTerm $candidate]
+        if {$port ne "NULL"} { return [$port getNet] }
+      }
+      error "eco: no port $name"
+    }
+    default { error "eco: no source of kind $kind" }
+  }
+}
+
+foreach gate $eco_gates {
+  lassign $gate name master inputs
+  foreach input $inputs {
+    lassign $input pin source
+    [[dict get $created $name] findITerm $pin] connect [source_net $source]
+  }
+}
+foreach flop $eco_flops {
+  lassign $flop name master net_name data
+  [[dict get $created $name] findITerm D] connect [source_net $data]
+}
+
+# Changed registers take their new next state, and the old cones lose what no longer drives anything
+set touched [dict create]
+set dead_nets {}
+set old_nets {}
+foreach change $eco_rewired {
+  lassign $change name data
+  set pin [[inst_of $name] findITerm D]
+  lappend dead_nets [[$pin getNet] getName]
+  lappend old_nets [[$pin getNet] getName]
+  $pin disconnect
+  $pin connect [source_net $data]
+  dict set touched [[$pin getNet] getName] [$pin getNet]
+}
+set removed 0
+# Nets go by name here, because one net can be queued twice and a destroyed net's handle is stale
+while {[llength $dead_nets]} {
+  set dead_nets [lassign $dead_nets name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} { incr loads }
+  }
+  if {$loads || [$net getBTermCount]} continue
+  set drivers [lmap pin [$net getITerms] { if {[$pin isOutputSignal]} { $pin getInst } else continue }]
+  foreach inst $drivers {
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend dead_nets [[$pin getNet] getName] }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  odb::dbNet_destroy $net
+}
+puts "eco: [llength $eco_gates] gates and [llength $eco_flops] flops added, [llength $eco_rewired] registers rewired, $removed dead gates removed"
+
+# Scan: the new flops go into the chain right after the accumulate enable
+set previous [[inst_of $anchor_name] findITerm Q]
+set chain_net [$previous getNet]
+set next_pins [lmap pin [$chain_net getITerms] { if {[[$pin getMTerm] getName] eq "SCD"} { set pin } else continue }]
+if {[llength $next_pins] != 1} { error "eco: the accumulate enable feeds [llength $next_pins] scan inputs" }
+set next_pin [lindex $next_pins 0]
+$next_pin disconnect
+foreach flop $eco_flops {
+  set inst [dict get $created [lindex $flop 0]]
+  [$inst findITerm SCD] connect [$previous getNet]
+  set previous [$inst findITerm Q]
+}
+$next_pin connect [$previous getNet]
+puts "eco: [llength $eco_flops] flops stitched after $anchor_name, ahead of [[$next_pin getInst] getName]"
+
+# Places: the new cells start at the accumulate enable and move to the middle of what they connect to
+lassign [location [inst_of $anchor_name]] anchor_x anchor_y
+set place [dict create]
+dict for {name inst} $created { dict set place $name [list $anchor_x $anchor_y] }
+for {set round 0} {$round < 8} {incr round} {
+  dict for {name inst} $created {
+    if {[[$inst getMaster] isSequential]} continue
+    set xs {}
+    set ys {}
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer eq $inst} continue
+        set peer_name [$peer getName]
+        set key [string range $peer_name 5 end]
+        if {[dict exists $place _${key}_]} {
+          lassign [dict get $place _${key}_] x y
+        } else {
+          lassign [location $peer] x y
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs]} {
+      dict set place $name [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+    }
+  }
+}
+dict for {name inst} $created {
+  lassign [dict get $place $name] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Clock: each new flop joins the nearest leaf of the accumulate enable's tree with fewer than eight sinks
+set anchor_clock [[[inst_of $anchor_name] findITerm CLK] getNet]
+regexp {^clknet_leaf_\d+_(.*)$} [$anchor_clock getName] -> tree
+set leaves {}
+foreach net [$block getNets] {
+  if {[regexp "^clknet_leaf_\\d+_[string map {. \\.} $tree]\$" [$net getName]]} { lappend leaves $net }
+}
+foreach flop $eco_flops {
+  set inst [dict get $created [lindex $flop 0]]
+  lassign [location $inst] x y
+  set best ""
+  foreach net $leaves {
+    set sinks [expr {[$net getITermCount] - 1}]
+    if {$sinks >= 8} continue
+    set driver [lindex [lmap pin [$net getITerms] { if {[$pin isOutputSignal]} { $pin getInst } else continue }] 0]
+    lassign [location $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco: no leaf of $tree with room for [lindex $flop 0]" }
+  [$inst findITerm CLK] connect $best
+  puts "eco: [lindex $flop 0] on [$best getName] ([expr {[$best getITermCount] - 1}] sinks, driver [format %.1f [ord::dbu_to_microns $best_distance]] um away)"
+}
+
+# Legalize the new cells alone: every base cell is locked meanwhile
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $statuses [$inst getName]]} { $inst setPlacementStatus [dict get $statuses [$inst getName]] }
+}
+
+# Census after
+set added 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne [$inst getLocation]} {
+    incr moved
+    puts "eco: moved $name from [dict get $before $name] to [$inst getLocation]"
+  }
+}
+puts "eco: $added cells added, $moved base cells moved, $removed removed (limits 300 added, [expr {$base_cells / 100}] moved)"
+
+# Nets to route again: every net of a new cell and every rewired or restitched pin
+dict for {name inst} $created {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+dict set touched [[$next_pin getNet] getName] [$next_pin getNet]
+foreach name $old_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
+}
+dict set touched [$chain_net getName] $chain_net
+# Pins that an earlier attempt's router could not reach (DRT-1231) past the wires still standing: an SRAM's
+# pins lie off the routing grid, so every signal net of the macro is taken out, as in the timing ECO
+if {[info exists ::env(ECO_REROUTE_PINS)]} {
+  foreach name $::env(ECO_REROUTE_PINS) {
+    set pin [$block findITerm $name]
+    if {$pin eq "NULL"} { error "eco: no pin $name" }
+    set inst [$pin getInst]
+    foreach other [expr {[[$inst getMaster] isBlock] ? [$inst getITerms] : [list $pin]}] {
+      set net [$other getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets to route"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+global_route -allow_congestion -verbose
+
+# Detailed routing and antennas
+detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)].drc.rpt -verbose 1
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)].drc.rpt -verbose 1
+}
+check_antennas -report_violating_nets
+check_placement -verbose
+write_db $::env(ECO_OUTPUT)

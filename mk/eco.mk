@@ -1,0 +1,73 @@
+# ECO revisions, each a patch in eco/NAME/NAME.patch applied to a copy of this checkout (included by the Makefile)
+#
+# A revision is added by naming it in ECO_REVISIONS, with its patch and signoff/ulrx_slice-NAME.toml in place.
+
+ECO_REVISIONS = eco_a eco_b
+
+ECO_BASE_WORK ?= $(FLOW_WORK)
+ECO_BASE_NETLIST ?= $(ECO_BASE_WORK)/results/ihp-sg13g2/ulrx_slice/base/1_2_yosys.v
+ECO_BASE_DB ?= $(ECO_BASE_WORK)/results/ihp-sg13g2/ulrx_slice/base/6_final.odb
+
+# Detailed routing of the whole die reruns its first passes for any change, so it gets a thread limit
+ECO_LAYOUT_THREADS ?= 4
+
+# The copy keeps its own build/ between runs, so its synthesis is redone only when its content stamps change.
+# rsync compares by checksum, so that every patched file is restored to the checkout's text before the patch
+# is applied again.
+define eco_revision
+.PHONY: $(1)-src $(1)-bench $(1)-synth $(1)-count $(1)-layout
+
+$(1)-src:
+	mkdir -p build/$(1)/src
+	rsync -a --checksum --delete --exclude /build --exclude /.git ./ build/$(1)/src/
+	patch -d build/$(1)/src -p1 --forward --batch < eco/$(1)/$(1).patch
+
+$(1)-bench: $(1)-src
+	cd build/$(1)/src && signoff run signoff/ulrx_slice-$(1).toml --only lock,design,bench
+
+$(1)-synth: $(1)-src
+	$$(MAKE) --no-print-directory -C build/$(1)/src synth FLOW_WORK=build/$(1)/flow
+
+$(1)-count: $(1)-synth
+	python3 scripts/eco_count.py --base $$(ECO_BASE_NETLIST) \
+	  --eco build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/base/1_2_yosys.v
+
+# Layout ECO on the base's final database, written as the revision's own flow variant in the copy. The
+# count lists the new cones for it, with each input found in the base netlist that the database was built from.
+$(1)-layout: $(1)-synth
+	mkdir -p build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/$(1) build/$(1)/src/build/$(1)/flow/logs/ihp-sg13g2/ulrx_slice/$(1)
+	python3 scripts/eco_count.py --base $$(ECO_BASE_NETLIST) \
+	  --eco build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/base/1_2_yosys.v \
+	  --layout-tcl build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/$(1)/cones.tcl
+	$$(ECO_ENV) ECO_BASE_DB=$$(ECO_BASE_DB) \
+	  ECO_CONES=build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/$(1)/cones.tcl \
+	  ECO_OUTPUT=build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/$(1)/6_1_fill.odb \
+	  openroad -no_init -no_splash -threads $$(ECO_LAYOUT_THREADS) -exit eco/$(1)/layout.tcl \
+	  2>&1 | tee build/$(1)/src/build/$(1)/flow/logs/ihp-sg13g2/ulrx_slice/$(1)/layout.log
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+# The count passes on its small base against itself, and fails on each bad input in tests/cases/eco_count
+.PHONY: test-eco-count
+
+test-eco-count:
+	cases=tests/cases/eco_count; failed=0; total=0; \
+	if ! python3 scripts/eco_count.py --base $$cases/base.v --eco $$cases/base.v > /dev/null; then \
+	  echo "FAIL base.v: the count fails on the base against itself"; failed=1; fi; \
+	for case in $$cases/*.v; do \
+	  name=$$(basename $$case); \
+	  [ $$name = base.v ] && continue; \
+	  total=$$((total + 1)); \
+	  expect=$$(sed -n 's|^// expect: ||p' $$case); \
+	  if [ -z "$$expect" ]; then echo "FAIL $$name: no '// expect:' line"; failed=$$((failed + 1)); continue; fi; \
+	  if output=$$(python3 scripts/eco_count.py --base $$cases/base.v --eco $$case 2>&1); then \
+	    echo "FAIL $$name: the count passed"; failed=$$((failed + 1)); \
+	  elif ! grep -qF -- "$$expect" <<< "$$output"; then \
+	    echo "FAIL $$name: the count failed without '$$expect'"; failed=$$((failed + 1)); \
+	  else \
+	    echo "ok $$name: $$expect"; \
+	  fi; \
+	done; \
+	echo "$$((total - failed)) of $$total bad inputs caught"; \
+	[ $$failed -eq 0 ]
