@@ -6,7 +6,10 @@ export PLATFORM = ihp-sg13g2
 FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 
-export NUM_CORES = 8
+# Thread count pinned, since placement and repair results differ with it. Run r10 at 4 threads routed globally
+# without overflow. The clean run r11 at 8 threads, one flow-only constraint later, ended global route's last
+# incremental pass with an overflow of 1 in three cells of the grid (GRT-0116).
+export NUM_CORES = 4
 
 # Sources and constraints
 RTL_FILES ?= $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))")

@@ -5,7 +5,9 @@ Runs
 One row per run that decided something. Timing is setup at slow_1p08V_125C in ``func`` with 5% OCV and
 0.22 ns uncertainty. Rows p1 and p2 have ideal clocks and placement parasitics, and their hold is the worst
 hold slack before any repair. From c1 on clocks are propagated, hold is at the fast corner after repair,
-and the stage named gives the parasitics (placement, global route, extracted). Overflow is global
+and the stage named gives the parasitics (placement, global route, extracted). From r7 on, global route
+estimates the slow corner's wires at 1.63 times the platform's capacitance (``flow/layer_rc.tcl``), so its
+figures read worse than r1 to r4's for the same wires. Overflow is global
 routing's. Area is the core; cells are standard cells without fill.
 
 ==== ========== ============== ========== ========= ========= ======== ===== ========================= =========================
@@ -19,6 +21,12 @@ r2   0d13187    global route   -0.71      -78.63    --        0        --    2,6
 r2   0d13187    routed         -2.082     -64.76    -0.132    0        0     2,679.84 x 1,678.32 um    --
 r4   19226aa    global route   -1.22      -697.55   --        0        --    2,679.84 x 1,678.32 um    --
 s1   02293c9    sign-off       -2.852     -119.9    -0.093    0        521   2,679.84 x 1,678.32 um    68,419 placed, 49,659 synth
+r5   4883008    clock tree     -0.809     -4.42     +0.011    --       --    2,679.84 x 1,678.32 um    --
+r6   879bdc6    clock tree     -0.950     -4.32     +0.027    --       --    2,679.84 x 1,678.32 um    58,348 at global placement
+r7   8a2ddfb    global route   -2.499     -565.2    -0.339    0        --    2,679.84 x 1,678.32 um    67,926 instances
+r9   8a2ddfb    clock tree     -0.616     -2.60     +0.027    --       --    2,679.84 x 1,678.32 um    --
+r10  1e4dc0e    clock tree     -0.019     -0.040    +0.029    --       --    2,679.84 x 1,678.32 um    --
+r10  1e4dc0e    global route   -2.050     -234.2    -0.201    0        --    2,679.84 x 1,678.32 um    66,668 instances
 ==== ========== ============== ========== ========= ========= ======== ===== ========================= =========================
 
 DRC is the router's count for r2 and the kit's deck for s1; it is not counted before routing. s1 is
@@ -39,6 +47,11 @@ Records
 - ``r2_first_route.rst``: the first routed database, its extracted timing and the timing ECO's attempts.
 - ``r4_clock_gate_taps.rst``: clock gates tapped earlier on the tree, worse at global route, taken out.
 - ``s1_signoff.rst``: the whole sign-off run and the project's own checks on r2.
+- ``c2_gated_branches.rst``: clock gates copied by leaf group on r2's placement, and the tree report's limits.
+- ``e1_eco_stage.rst``: the post-route timing ECO at sign-off's RC, developed on r2's routed database, and
+  the comparison of the global-route estimate with extraction that sets the global route's wire RC.
+- ``r5_r10_new_placement.rst``: keep-outs, read registers at the macro pins, shared ties, the store's
+  per-bank select, gate copies, the rebuffer chains and the ingress table, to global route.
 
 ``p2_placed.png`` is the placed layout of p2 (3 um a pixel): macros in olive, standard cells in grey, pins
 on the west (samples), east (decoded blocks) and south (register port and scan) edges.

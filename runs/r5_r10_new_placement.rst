@@ -68,5 +68,31 @@ they stay listed.
 Global route
 ============
 
-r7's global route (its rebuffer chain still in) had no overflow. With the slow corner's wires at 1.63 times
-the platform's capacitance, repair at global route inserted 6,322 buffers in 1,131 nets.
+Global route now estimates the slow corner's wires at 1.63 times the platform's capacitance and 1.15 times
+its resistance (``flow/layer_rc.tcl``, from run e1), so its figures are not comparable with r1 to r4's.
+r7's global route (its rebuffer chain still in) had no overflow; repair inserted 6,322 buffers in 1,131
+nets and ended at -2.499 ns, worst on the chained ingress path. r10's had no overflow either (24.1% of the
+derated resources used, 6,059,412 um). Repair found 302 slew and 104 capacitance violations, inserted 379
+buffers, resized 1,805 cells, and ended at -2.050 ns (TNS -234.2 ns) and -0.201 ns of hold::
+
+  [INFO RSZ-0094] Found 4296 endpoints with setup violations.
+       0* | ... |   -3.270 |     -814.5 |    -2430.2 |   4296 | u_eq.u_trellis.u_reference_gate.u_cell_leaf6/GATE
+    5200* | ... |   -1.938 |     -417.1 |     -222.2 |   4296 | u_chest.entry_taps\[94\]$_SDFFCE_PN1P_/D
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The worst path runs from the estimator's rotator (``u_chest.u_rotate.y[7]``) through about 4.5 ns of
+adders into ``u_chest.entry_taps[94]``, and loses 1.8 ns on one net: ``_163258_`` (sg13g2_nand3_1, at
+876, 695.5 um, just under the back edge of ``u_chan1``) drives ``_163260_`` at 891.8, 816.5 um, on the
+other side of the macro, with 0.16 pF and a 2.19 ns slew. The placer split the estimator's logic around
+``u_chan1``, and the net runs round the macro. Repair at global route sizes cells but no longer rebuffers,
+and ``repair_design`` left this net. That is the first target of the timing ECO on the extracted layout.
+
+This did not meet the aim of setup within 0.1 ns at global route. Detailed routing went ahead all the same
+(run r11, a clean checkout of commit d9f0695), because the remaining paths are long wires that only the
+extracted layout measures correctly and the ECO stage repairs on it.
+
+What went unchecked
+===================
+
+r8 and r9 did not go past the tree. r10 was not routed in detail; r11 repeats its flow from a clean
+checkout at 8 threads. The gated-group breaches were not tied to any failing path.
