@@ -56,8 +56,6 @@ STAMP_floorplan = flow/outline.mk flow/floorplan.tcl flow/macro_pins.tcl flow/re
 STAMP_place = flow/pins.tcl flow/place.tcl
 STAMP_cts = flow/clock_gates.tcl flow/cts.tcl
 STAMP_grt = flow/route.mk flow/global_route.tcl flow/layer_rc.tcl flow/antenna_diodes.tcl
-STAMP_eco = flow/eco.tcl
-STAMP_eco_route = flow/eco_route.tcl
 .PHONY: FORCE
 $(STAMPS)/%.sha: FORCE
 	mkdir -p $(@D)
@@ -121,38 +119,32 @@ grt: $(GLOBAL)
 $(ROUTED): $(GLOBAL)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Timing ECO on the routed database, from parasitics extracted in a session of their own
-# Not part of the signed-off flow yet: its incremental detailed route stopped with DRT-0206 (pins that the
-# rerouted nets did not reach) in run r2, so final takes the routed database as it is.
-ECO_WORK = $(FLOW_WORK)/eco
+# Tool settings for the scripts that run outside ORFS (the ECO revisions' layout scripts)
 ECO_ENV = PLATFORM_DIR="$(call ORFS_SETTING,PLATFORM_DIR)" FASTROUTE_TCL="$(call ORFS_SETTING,FASTROUTE_TCL)" \
   RCX_RULES="$(call ORFS_SETTING,RCX_RULES)" DONT_USE_CELLS="$(call ORFS_SETTING,DONT_USE_CELLS)" \
   FILL_CELLS="$(call ORFS_SETTING,FILL_CELLS)" MIN_ROUTING_LAYER=$(call ORFS_SETTING,MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(call ORFS_SETTING,MAX_ROUTING_LAYER)
 
-$(ECO_WORK)/routed.spef: $(ROUTED) flow/extract.tcl
-	mkdir -p $(ECO_WORK)
-	EXTRACT_DB=$(ROUTED) EXTRACT_SDC=$(RESULTS)/5_route.sdc EXTRACT_SPEF=$@ \
-	  EXTRACT_SLOW_LIBS="$(call ORFS_SETTING,SLOW_LIB_FILES)" EXTRACT_FAST_LIBS="$(call ORFS_SETTING,FAST_LIB_FILES)" \
-	  $(ECO_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_WORK)/routed.log
-
-$(ECO_WORK)/eco_repaired.odb: $(ROUTED) $(ECO_WORK)/routed.spef $(STAMPS)/eco.sha
-	ECO_INPUT=$(ROUTED) ECO_REPAIRED=$@ ECO_SDC=$(RESULTS)/5_route.sdc ECO_SPEF=$(ECO_WORK)/routed.spef \
-	  ECO_WORK=$(ECO_WORK) ECO_SETUP_MARGIN=0.02 ECO_HOLD_MARGIN=$(call ORFS_SETTING,HOLD_SLACK_MARGIN) \
-	  ECO_SLOW_LIBS="$(call ORFS_SETTING,SLOW_LIB_FILES)" ECO_FAST_LIBS="$(call ORFS_SETTING,FAST_LIB_FILES)" \
-	  $(ECO_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_WORK)/eco.log
-
-$(ECO_WORK)/5_4_eco.odb: $(ECO_WORK)/eco_repaired.odb $(STAMPS)/eco_route.sha
-	ECO_REPAIRED=$< ECO_OUTPUT=$@ ECO_WORK=$(ECO_WORK) \
-	  $(ECO_ENV) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_WORK)/eco_route.log
-
-eco: $(ECO_WORK)/5_4_eco.odb
+# Timing ECO on the routed database at sign-off's RC: mk/eco_stage.mk
+eco: eco-stage
 
 route: $(ROUTED)
 
 # Final database, reports and the GDS
+# From the routed database as it is. FINAL_FROM=eco takes the timing ECO's database (mk/eco_stage.mk) instead,
+# once its routing converges: on run r2's layout it stopped at DRT-1231 and DRT-0206 or stalled at 128 router
+# markers over u_chan0 (run e1).
+FINAL_FROM ?= route
+ifeq ($(FINAL_FROM),eco)
+$(FINAL): $(RESULTS)/5_4_eco.odb
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-6_report elapsed
+else
 $(FINAL): $(ROUTED)
 	$(ORFS) do-finish
+endif
 
 $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.def: $(FINAL) ;
 
@@ -168,11 +160,13 @@ final: $(GDS)
 SIGNOFF_OUT = build/signoff/ulrx_slice
 OWN_CHECKS = scan-shift reset-x measure-layout eco-ready views test-scan-shift test-reset-x test-measure-layout \
   test-eco-ready test-views test-flow-checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
+SIGNOFF_ARGS ?=
 
 signoff: final
 	mkdir -p build/signoff
 	failed=""; \
-	signoff run signoff/ulrx_slice.toml -D work=$(FLOW_WORK) -j 4 --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/ulrx_slice.log \
+	signoff run signoff/ulrx_slice.toml -D work=$(FLOW_WORK) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/ulrx_slice.log \
 	  || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 && echo "PASS $$check" || { echo "FAIL $$check"; failed="$$failed $$check"; }; \

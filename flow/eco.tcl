@@ -1,4 +1,4 @@
-# Timing ECO on the routed database: extracted parasitics, repair, and incremental routing
+# Timing ECO on the routed database: repair on extracted parasitics at sign-off's RC corners
 
 read_db $::env(ECO_INPUT)
 define_corners slow fast
@@ -9,24 +9,26 @@ foreach lib $::env(ECO_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-source /opt/signoff/sdc.tcl
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] eco_slack.tcl]
 
-# Parasitics extracted from the routed wires in a session of their own (flow/extract.tcl), since the extractor
-# drops the router's patches from the database in memory. The repair estimates the nets that it changes from
-# their placement; with incremental global routing it crashed in updateDirtyRoutes (signal 11, run r2), and
-# clock pins moved before the repair left the estimator inconsistent (EST-0104), so the tree is left as built.
+# Parasitics
+# Routed nets keep their extracted values. A net that the repair changes is estimated from placement, which
+# read a third of the routed capacitance on run r2's long nets. The estimate is therefore scaled up at the
+# slow corner and left at the fast corner's RC, so that each errs on the side of its own check.
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach {corner rc} [list slow $::env(ECO_SLOW_WIRE_SCALE) fast $::env(ECO_FAST_WIRE_SCALE)] {
+  lassign $rc resistance capacitance
+  set_wire_rc -corner $corner -signal -resistance [expr {2.07259e-3 * $resistance}] -capacitance [expr {1.73072e-4 * $capacitance}]
+  set_wire_rc -corner $corner -clock -resistance [expr {2.48603e-3 * $resistance}] -capacitance [expr {1.44812e-4 * $capacitance}]
+}
 remove_fillers
 estimate_parasitics -placement
-read_spef $::env(ECO_SPEF)
-puts "eco: before"
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
+read_spef -corner slow $::env(ECO_SLOW_SPEF)
+read_spef -corner fast $::env(ECO_FAST_SPEF)
+report_corner_slack before
 
 # Cells and places before the repair
 set block [ord::get_db_block]
@@ -35,22 +37,71 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair
-# Slew and capacitance first: a few long single-fanout nets (0.2 pF behind a nor3_1 in the sample store's bank
-# select) only show on the routed wires. Then setup, and hold at the fast corner with the flow's margin.
+# Slew, capacitance and setup
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_corner_slack setup_repaired
+
+# Hold at the sinks
+# A delay cell goes in front of each failing endpoint rather than at the shared driver: run r2's hold buffer
+# hold32911 drove 423 fF against a 300 fF limit. Endpoints without the setup slack for one more delay cell
+# are left and reported.
+set hold_count 0
+for {set round 1} {$round <= 4} {incr round} {
+  set failing {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $::env(ECO_HOLD_MARGIN)] {
+    lappend failing [get_property $path endpoint]
+  }
+  if {![llength $failing]} break
+  set inserted 0
+  foreach pin $failing {
+    set setup [get_property $pin slack_max]
+    if {[$pin is_top_level_port] || $setup < $::env(ECO_HOLD_SETUP_GUARD)} {
+      puts "eco: hold at [get_full_name $pin] left, setup slack [format %.3f $setup]"
+      continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+    incr hold_count
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] -location $location \
+      -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
+    incr inserted
+  }
+  puts "eco: hold round $round, [llength $failing] endpoints, $inserted delay cells"
+  if {!$inserted} break
+}
+repair_design -verbose
+report_corner_slack repaired
+
+# Legalization
+# Cells that the repair left alone are locked, so that only new and resized cells move.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
 detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Wires of every net on a new, resized or moved cell are taken out, so that the router connects them again
+# Wires of every net on a new, resized or moved cell are taken out here, since global routing in
+# flow/eco_route.tcl gives new guides only to nets without wires.
 set touched [dict create]
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
+  incr changed
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -60,8 +111,6 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [dict size $touched] nets to route again"
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion
+puts "eco: $changed cells new, resized or moved, $hold_count hold delay cells, [dict size $touched] nets to route again"
 
 write_db $::env(ECO_REPAIRED)

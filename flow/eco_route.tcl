@@ -1,38 +1,75 @@
-# Detailed routing of the nets that the timing ECO changed, then antennas and fill
+# Routing of the nets that the timing ECO changed, then antennas and fill
 
 read_db $::env(ECO_REPAIRED)
 source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
 
-# Macro pins next to changed nets
-# With the wires of the changed nets gone, the router found no access to three pins of u_chan0 whose
-# neighbours' wires still stood (DRT-1231, also on the untouched A_BIST_DIN[29]). Every signal net of a macro
-# that has a changed net is therefore routed again as a whole.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set nets {}
-  set changed 0
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    lappend nets $net
-    if {[$net getWire] eq "NULL"} { set changed 1 }
+# Nets routed again besides the changed ones
+# The router stops with DRT-1231 at a pin that it cannot reach past the wires still standing. On an SRAM,
+# whose pins lie off the routing grid (DRT-0418), every signal net of the macro is taken out, since the
+# blocking wires belong to its neighbouring pins. On a cell, only the pin's net. It stops with DRT-0206
+# on a net that it tore up and could not join again within the net's old guides, and a net with a pin
+# outside its guides would do the same, so these get new guides too.
+set reroute [dict create]
+foreach name $::env(ECO_REROUTE_PINS) {
+  set pin [$block findITerm $name]
+  if {$pin eq "NULL"} { error "eco: no pin $name" }
+  set inst [$pin getInst]
+  set pins [expr {[[$inst getMaster] isBlock] ? [$inst getITerms] : [list $pin]}]
+  foreach other $pins {
+    set net [$other getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set reroute [$net getName] $net }
   }
-  if {!$changed} continue
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  puts "eco: [$inst getName] has a changed net, [llength $nets] nets to route again"
 }
+foreach name $::env(ECO_REROUTE_NETS) {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco: no net $name" }
+  dict set reroute $name $net
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  set guides [lmap guide [$net getGuides] { $guide getBox }]
+  foreach pin [$net getITerms] {
+    set box [$pin getBBox]
+    set inside 0
+    foreach guide $guides {
+      if {[$box xMin] <= [$guide xMax] && [$box xMax] >= [$guide xMin] && [$box yMin] <= [$guide yMax] && [$box yMax] >= [$guide yMin]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      dict set reroute [$net getName] $net
+      break
+    }
+  }
+}
+dict for {name net} $reroute {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $reroute] more nets to route again: [lrange [dict keys $reroute] 0 19]"
 
-# Routing, antennas and fill
-pin_access
-detailed_route -output_drc $::env(ECO_WORK)/eco_route_drc.rpt -verbose 1
-if {[check_antennas]} {
+# Guides
+# Global routing skips every net that still has its wires, so only the changed nets get new guides.
+global_route -allow_congestion -verbose
+
+# Detailed routing and antennas, with the flow's own router settings
+# The access points of the full route can't be reused: the routed database keeps none for the repair's new
+# and resized cells, so -no_pin_access stops at their pins (DRT-0215, DRT-0218).
+set route_args [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
+foreach {name flag} {ECO_ROUTE_PROCESS_NODE -db_process_node ECO_ROUTE_VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+                     ECO_ROUTE_VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer ECO_ROUTE_REPAIR_PDN_VIA_LAYER -repair_pdn_vias} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { lappend route_args $flag $::env($name) }
+}
+detailed_route -output_drc $::env(ECO_ROUTE_DRC) {*}$route_args
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route -output_drc $::env(ECO_WORK)/eco_antenna_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(ECO_ROUTE_DRC) {*}$route_args
 }
-check_antennas
+check_antennas -report_violating_nets
+
+# Fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $::env(ECO_OUTPUT)
+write_db $::env(ECO_ROUTED)

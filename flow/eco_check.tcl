@@ -1,0 +1,47 @@
+# Checks of the ECO's routed database: router markers, unrouted nets, and extracted slack against the input's
+
+set failures {}
+
+# Router markers
+if {![file readable $::env(ECO_CHECK_DRC)]} { error "eco check: no router report $::env(ECO_CHECK_DRC)" }
+set report [open $::env(ECO_CHECK_DRC)]
+set markers [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "eco check: $markers router violations"
+if {$markers} { lappend failures "$markers router violations" }
+
+# Unrouted nets
+read_db $::env(ECO_CHECK_DB)
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+puts "eco check: [llength $unrouted] unrouted nets [lrange $unrouted 0 9]"
+if {[llength $unrouted]} { lappend failures "[llength $unrouted] unrouted nets" }
+
+# Extracted slack before and after
+proc extracted_slack {log corner check} {
+  if {![file readable $log]} { error "eco check: no extraction log $log" }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^extracted: $corner $check wns (\\S+) tns (\\S+)\$" $text -> wns tns]
+      || ![string is double -strict $wns] || ![string is double -strict $tns]} {
+    error "eco check: no $corner $check slack in $log"
+  }
+  return [list $wns $tns]
+}
+foreach {corner check} {slow setup fast hold} {
+  lassign [extracted_slack $::env(ECO_CHECK_BEFORE) $corner $check] wns_before tns_before
+  lassign [extracted_slack $::env(ECO_CHECK_AFTER) $corner $check] wns_after tns_after
+  puts "eco check: $corner $check wns $wns_before to $wns_after, tns $tns_before to $tns_after"
+  if {$wns_after < $wns_before} { lappend failures "$corner $check slack worse ($wns_after from $wns_before)" }
+}
+
+if {[llength $failures]} {
+  puts "eco check: failed: [join $failures {; }]"
+  exit 1
+}
+puts "eco check: clean"

@@ -1,0 +1,126 @@
+# Post-route timing ECO between route and final, and its checks with their bad inputs in tests/cases/eco_stage
+
+ECO_STAGE_WORK = $(FLOW_WORK)/eco_stage
+ECO_STAGE_DB = $(RESULTS)/5_4_eco.odb
+ECO_STAGE_THREADS ?= 4
+ECO_STAGE_OPENROAD = openroad -no_init -no_splash -threads $(ECO_STAGE_THREADS) -exit
+
+# RC corners
+# Sign-off times the slow corner with the extracted capacitance 12% up and the fast corner 12% down, with
+# resistance as extracted. Nets that the repair changes are estimated from placement: resistance and
+# capacitance factors against the platform's wire RC, pessimistic for setup at slow and for hold at fast.
+ECO_STAGE_SLOW_RC = 1.12
+ECO_STAGE_FAST_RC = 0.88
+ECO_STAGE_SLOW_WIRE = 1.5 2.24
+ECO_STAGE_FAST_WIRE = 1.0 0.88
+
+# Repair margins and the hold delay cell
+ECO_STAGE_SETUP_MARGIN = 0.05
+ECO_STAGE_HOLD_MARGIN = 0.05
+ECO_STAGE_HOLD_CELL = sg13g2_dlygate4sd1_1
+ECO_STAGE_HOLD_SETUP_GUARD = 1.0
+
+ECO_STAGE_LIBS = EXTRACT_SLOW_LIBS="$(call ORFS_SETTING,SLOW_LIB_FILES)" EXTRACT_FAST_LIBS="$(call ORFS_SETTING,FAST_LIB_FILES)"
+
+# Extraction of a database ($(1)) into SPEFs and a log named $(2)
+define eco_stage_extract
+EXTRACT_DB=$(1) EXTRACT_SDC=constraints/ulrx_slice.sdc RCX_RULES=$(call ORFS_SETTING,RCX_RULES) $(ECO_STAGE_LIBS) \
+  EXTRACT_SLOW_SPEF=$(ECO_STAGE_WORK)/$(2)_slow.spef EXTRACT_FAST_SPEF=$(ECO_STAGE_WORK)/$(2)_fast.spef \
+  EXTRACT_SLOW_RC_SCALE=$(ECO_STAGE_SLOW_RC) EXTRACT_FAST_RC_SCALE=$(ECO_STAGE_FAST_RC) \
+  $(ECO_STAGE_OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_STAGE_WORK)/$(2).log
+grep -q '^extracted: fast hold wns' $(ECO_STAGE_WORK)/$(2).log
+endef
+
+.PHONY: eco-stage test-eco-stage
+
+# Routed database at sign-off's RC
+$(ECO_STAGE_WORK)/routed.log: $(ROUTED) flow/extract.tcl flow/eco_slack.tcl
+	mkdir -p $(ECO_STAGE_WORK)
+	$(call eco_stage_extract,$(ROUTED),routed)
+
+# Repair: slew and capacitance, setup at slow, hold at fast
+$(ECO_STAGE_WORK)/repaired.odb: $(ECO_STAGE_WORK)/routed.log flow/eco.tcl flow/eco_slack.tcl
+	ECO_INPUT=$(ROUTED) ECO_REPAIRED=$@.new ECO_SDC=constraints/ulrx_slice.sdc \
+	  ECO_SLOW_SPEF=$(ECO_STAGE_WORK)/routed_slow.spef ECO_FAST_SPEF=$(ECO_STAGE_WORK)/routed_fast.spef \
+	  ECO_SLOW_LIBS="$(call ORFS_SETTING,SLOW_LIB_FILES)" ECO_FAST_LIBS="$(call ORFS_SETTING,FAST_LIB_FILES)" \
+	  ECO_SLOW_WIRE_SCALE="$(ECO_STAGE_SLOW_WIRE)" ECO_FAST_WIRE_SCALE="$(ECO_STAGE_FAST_WIRE)" \
+	  ECO_SETUP_MARGIN=$(ECO_STAGE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_STAGE_HOLD_MARGIN) \
+	  ECO_HOLD_CELL=$(ECO_STAGE_HOLD_CELL) ECO_HOLD_SETUP_GUARD=$(ECO_STAGE_HOLD_SETUP_GUARD) \
+	  PLATFORM_DIR=$(call ORFS_SETTING,PLATFORM_DIR) DONT_USE_CELLS="$(call ORFS_SETTING,DONT_USE_CELLS)" \
+	  $(ECO_STAGE_OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_STAGE_WORK)/repair.log
+	mv $@.new $@
+
+# Routing of the changed nets, with the flow's own router settings
+# A stop at DRT-1231 names pins and one at DRT-0206 nets ('pin not visited'). The next attempt, of three at
+# most, routes those nets again as well. ECO_STAGE_REROUTE_PINS and ECO_STAGE_REROUTE_NETS give names known
+# from an earlier run to the first attempt.
+ECO_STAGE_REROUTE_PINS ?=
+ECO_STAGE_REROUTE_NETS ?=
+ECO_STAGE_ROUTE = ECO_REPAIRED=$(ECO_STAGE_WORK)/repaired.odb ECO_ROUTED=$(ECO_STAGE_WORK)/eco.odb.new \
+  ECO_ROUTE_DRC=$(ECO_STAGE_WORK)/route_drc.rpt ECO_ROUTE_END_ITERATION=$(call ORFS_SETTING,DETAILED_ROUTE_END_ITERATION) \
+  ECO_ROUTE_PROCESS_NODE=$(call ORFS_SETTING,DB_PROCESS_NODE) ECO_ROUTE_REPAIR_PDN_VIA_LAYER=$(call ORFS_SETTING,REPAIR_PDN_VIA_LAYER) \
+  ECO_ROUTE_VIA_IN_PIN_MIN_LAYER=$(call ORFS_SETTING,VIA_IN_PIN_MIN_LAYER) ECO_ROUTE_VIA_IN_PIN_MAX_LAYER=$(call ORFS_SETTING,VIA_IN_PIN_MAX_LAYER) \
+  FASTROUTE_TCL=$(call ORFS_SETTING,FASTROUTE_TCL) FILL_CELLS="$(call ORFS_SETTING,FILL_CELLS)" \
+  MIN_ROUTING_LAYER=$(call ORFS_SETTING,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call ORFS_SETTING,MAX_ROUTING_LAYER) \
+  $(ECO_STAGE_OPENROAD) flow/eco_route.tcl
+
+$(ECO_STAGE_WORK)/eco.odb: $(ECO_STAGE_WORK)/repaired.odb flow/eco_route.tcl
+	rm -f $(ECO_STAGE_WORK)/route_drc.rpt* $(ECO_STAGE_WORK)/route_*.log
+	pins='$(ECO_STAGE_REROUTE_PINS)'; \
+	nets='$(ECO_STAGE_REROUTE_NETS)'; \
+	for attempt in 1 2 3; do \
+	  log=$(ECO_STAGE_WORK)/route_$$attempt.log; \
+	  if ECO_REROUTE_PINS="$$pins" ECO_REROUTE_NETS="$$nets" $(ECO_STAGE_ROUTE) 2>&1 | tee $$log; then break; fi; \
+	  named_pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+	  named_nets=$$(sed -n 's/^Error: \(.*\) [0-9]* pin not visited.*/\1/p' $$log); \
+	  if [ -z "$$named_pins$$named_nets" ] || [ $$attempt -eq 3 ]; then exit 1; fi; \
+	  pins=$$(echo $$pins $$named_pins | tr ' ' '\n' | sort -u | tr '\n' ' '); \
+	  nets=$$(echo $$nets $$named_nets | tr ' ' '\n' | sort -u | tr '\n' ' '); \
+	  echo "eco stage: attempt $$attempt stopped; routing again with the nets of pins $$pins and nets $$nets"; \
+	done
+	mv $@.new $@
+
+# Checks on the routed ECO, then its database and constraints beside the flow's results
+ECO_STAGE_CHECK = ECO_CHECK_DB=$(ECO_STAGE_WORK)/eco.odb ECO_CHECK_DRC=$(ECO_STAGE_WORK)/route_drc.rpt \
+  ECO_CHECK_BEFORE=$(ECO_STAGE_WORK)/routed.log ECO_CHECK_AFTER=$(ECO_STAGE_WORK)/eco.log
+
+$(ECO_STAGE_DB): $(ECO_STAGE_WORK)/eco.odb flow/eco_check.tcl
+	$(call eco_stage_extract,$(ECO_STAGE_WORK)/eco.odb,eco)
+	$(ECO_STAGE_CHECK) $(ECO_STAGE_OPENROAD) flow/eco_check.tcl 2>&1 | tee $(ECO_STAGE_WORK)/check.log
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco.sdc
+	cp $(ECO_STAGE_WORK)/eco.odb $@
+
+eco-stage: $(ECO_STAGE_DB)
+
+# Each check of the stage fails once on a bad input: a database edit (.tcl), a router report (.rpt) or an
+# extraction log (.log) in place of the stage's own
+test-eco-stage: $(ECO_STAGE_DB)
+	mkdir -p $(ECO_STAGE_WORK)/tests
+	failed=0; \
+	for case in tests/cases/eco_stage/*; do \
+	  name=$$(basename $$case); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if [ -z "$$expect" ]; then echo "FAIL $$name: no '# expect:' line"; failed=$$((failed + 1)); continue; fi; \
+	  check="$(ECO_STAGE_CHECK)"; \
+	  case $$name in \
+	    *.tcl) \
+	      edited=$(ECO_STAGE_WORK)/tests/$${name%.tcl}.odb; \
+	      printf 'read_db %s\nsource %s\nwrite_db %s\n' $(ECO_STAGE_WORK)/eco.odb $$case $$edited > $(ECO_STAGE_WORK)/tests/edit.tcl; \
+	      if ! $(ECO_STAGE_OPENROAD) $(ECO_STAGE_WORK)/tests/edit.tcl > $(ECO_STAGE_WORK)/tests/$$name.edit.log 2>&1; then \
+	        echo "FAIL $$name: the edit stops"; failed=$$((failed + 1)); continue; \
+	      fi; \
+	      check="$$check ECO_CHECK_DB=$$edited" ;; \
+	    *.rpt) check="$$check ECO_CHECK_DRC=$$case" ;; \
+	    *.log) check="$$check ECO_CHECK_AFTER=$$case" ;; \
+	    *) echo "FAIL $$name: not a known kind of case"; failed=$$((failed + 1)); continue ;; \
+	  esac; \
+	  if env $$check $(ECO_STAGE_OPENROAD) flow/eco_check.tcl > $(ECO_STAGE_WORK)/tests/$$name.log 2>&1; then \
+	    echo "FAIL $$name: the check passed"; failed=$$((failed + 1)); \
+	  elif ! grep -qF -- "$$expect" $(ECO_STAGE_WORK)/tests/$$name.log; then \
+	    echo "FAIL $$name: the check failed without '$$expect'"; failed=$$((failed + 1)); \
+	  else \
+	    echo "ok $$name: $$expect"; \
+	  fi; \
+	done; \
+	echo "$$(($$(ls tests/cases/eco_stage | wc -l) - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
