@@ -9,7 +9,7 @@ reason for none. Findings 11 to 14 came from a second reading, after the design 
 architecture, and rows 15 to 17 are decisions that the design plan made where the architecture plan
 was silent. Rows 18 to 20 were found by the reference model, the testbench and the first placement,
 rows 21 to 23 by the first routed layout and its sign-off run (s1), row 24 by a review of the RTL change
-that followed, and rows 25 and 26 by the clock-tree runs after it.
+that followed, rows 25 and 26 by the clock-tree runs after it, and row 27 by the routed runs and the timing ECO.
 
 The last column names the check that covers each row. Runs written as ``test=NAME`` are testbench runs,
 which CI runs on every landing. Flow runs are recorded in ``runs/``, and ``scripts/check_floorplan`` is
@@ -261,3 +261,12 @@ the floorplan check that CI runs on the placed design. A check marked (planned) 
      - Setup repair runs without that move (``SETUP_MOVE_SEQUENCE``). Long nets are still buffered by
        ``repair_design``.
      - Run r9, no ``rebuffer`` cell after the tree.
+   * - 27
+     - Nets cross ``u_chan0`` above its Metal1 to Metal4 blockage, next to the macro's Metal4 supply pins
+       and the grid's Metal5 straps. The last router markers of runs r2 and r10 stood there, and every
+       incremental route of the timing ECO stalled there (128 markers after 14 iterations; 598 after 11
+       with every net rerouted from its guides), so the ECO cannot reach ``final``.
+     - high
+     - Open. Planned: a routing blockage on Metal4 over every macro and fewer nets across the estimator
+       island, for example by keeping the equalizer's logic on one side of it. Not run yet.
+     - Runs r2, r10 and e1.
