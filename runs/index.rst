@@ -27,6 +27,9 @@ r7   8a2ddfb    global route   -2.499     -565.2    -0.339    0        --    2,6
 r9   8a2ddfb    clock tree     -0.616     -2.60     +0.027    --       --    2,679.84 x 1,678.32 um    --
 r10  1e4dc0e    clock tree     -0.019     -0.040    +0.029    --       --    2,679.84 x 1,678.32 um    --
 r10  1e4dc0e    global route   -2.050     -234.2    -0.201    0        --    2,679.84 x 1,678.32 um    66,668 instances
+r11  d9f0695    global route   stopped at GRT-0116 (overflow 1 in three grid cells after repair), clean checkout, 8 threads
+r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
+s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed
 ==== ========== ============== ========== ========= ========= ======== ===== ========================= =========================
 
 DRC is the router's count for r2 and the kit's deck for s1; it is not counted before routing. s1 is
@@ -47,6 +50,7 @@ Records
 - ``r2_first_route.rst``: the first routed database, its extracted timing and the timing ECO's attempts.
 - ``r4_clock_gate_taps.rst``: clock gates tapped earlier on the tree, worse at global route, taken out.
 - ``s1_signoff.rst``: the whole sign-off run and the project's own checks on r2.
+- ``s2_signoff.rst``: ``make signoff`` on r10's routed layout, against s1.
 - ``c2_gated_branches.rst``: clock gates copied by leaf group on r2's placement, and the tree report's limits.
 - ``e1_eco_stage.rst``: the post-route timing ECO at sign-off's RC, developed on r2's routed database, and
   the comparison of the global-route estimate with extraction that sets the global route's wire RC.
@@ -55,5 +59,5 @@ Records
 
 ``p2_placed.png`` is the placed layout of p2 (3 um a pixel): macros in olive, standard cells in grey, pins
 on the west (samples), east (decoded blocks) and south (register port and scan) edges.
-``r2_routed.png`` is r2's final layout (3 um a pixel) with its routing drawn
+``r10_routed.png`` is r10's final layout (3 um a pixel, routing drawn). ``r2_routed.png`` is r2's final layout (3 um a pixel) with its routing drawn
 in the viewer's layer colors.
