@@ -10,5 +10,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# Detailed routing at its own pinned thread count (flow/detail_route.tcl): 7, so that two runs fit the
+# machine's 15 cores side by side
+export ROUTE_THREADS = 7
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+
 # Fill: filler cells only. The kit's decap cells break rule M1.b next to some cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
