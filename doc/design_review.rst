@@ -270,3 +270,14 @@ the floorplan check that CI runs on the placed design. A check marked (planned) 
      - Open. Planned: a routing blockage on Metal4 over every macro and fewer nets across the estimator
        island, for example by keeping the equalizer's logic on one side of it. Not run yet.
      - Runs r2, r10 and e1.
+   * - 28
+     - The estimator's rotator drove its gain removal and 10-bit limit (about 27 gates, 3.8 ns at slow)
+       straight into the entry registers, which sit between ``u_chan1`` and ``u_chan0``, 140 um away
+       and round ``u_chan1``. The worst setup paths of run s2 (-0.655 ns, ``u_chest.u_rotate.y[7]`` into
+       ``u_chest.entry_taps[95]``) and of run a1 at global route (-2.98 ns, which repair could not
+       reduce) were these.
+     - high
+     - The rotator registers each tap after the gain removal, one cycle after ``ROTATE_OUT``, and
+       ``tap_valid`` and ``done`` move with it, so the entry and the solver see the same order (RTL
+       change after freeze). The burst pass grows from 597 to 598 cycles.
+     - Bench 15 of 15 with the cycle count, mutants; run a2 at global route.

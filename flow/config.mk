@@ -58,6 +58,11 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_layout.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Slew and capacitance repaired 20% below Liberty's limits in every repair_design: the extracted layout of run s2
+# still read 17% over the capacitance limit (352.5 fF against 300) and 8% over the slew limit where the flow's
+# estimates had met them.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export SCAN_CHAINS = 8

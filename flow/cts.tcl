@@ -173,6 +173,19 @@ estimate_parasitics -placement
 # its own halfway along, twice at most.
 set slew_limit 0.140
 
+# The placement estimate reads clock wires too light: in run s2 the routed clock pins reached 162 ps at typical
+# where this step had measured 131 ps at slow. The slew is judged here with the platform's clock wire RC scaled
+# as flow/layer_rc.tcl scales the layers for the slow corner (1.15 in resistance, 1.63 in capacitance, from run
+# e1's extraction), and the plain estimate is restored for repair.
+set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+set platform_rc [read $channel]
+close $channel
+if {![regexp -line {^set_wire_rc -clock -resistance (\S+) -capacitance (\S+)} $platform_rc -> clock_r clock_c]} {
+  error "cts: no clock wire RC in the platform's setRC.tcl"
+}
+set_wire_rc -clock -resistance [expr {$clock_r * 1.15}] -capacitance [expr {$clock_c * 1.63}]
+estimate_parasitics -placement
+
 proc clock_pins {} {
   set pins [sta::all_registers -clock_pins]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -209,7 +222,8 @@ set worst 0.0
 foreach pin [clock_pins] {
   set worst [expr {max($worst, [pin_slew $pin])}]
 }
-puts "cts: worst clock-pin slew [format %.3f $worst] ns at slow"
+puts "cts: worst clock-pin slew [format %.3f $worst] ns at slow, clock wires scaled"
+set_wire_rc -clock -resistance $clock_r -capacitance $clock_c
 
 # Constraints again on the built tree
 set ::clock_tree_built 1

@@ -139,10 +139,26 @@ proc drive_scan_out {name last} {
   [$buffer findITerm X] connect $net
 }
 
+# Scan input buffer
+# The chain's first register would otherwise load the port itself, and the flow's port buffering has already run
+# on the unstitched netlist (scan_in[6] reached sign-off without a buffer, run s2). The buffer stands at the port.
+proc drive_scan_in {name} {
+  set block [ord::get_db_block]
+  set label [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${label}_buffer]
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [port_net $name]
+  set net [odb::dbNet_create $block ${label}_scan]
+  [$buffer findITerm X] connect $net
+  return $net
+}
+
 set chains [concat [chains_of $registers(clk) [expr {$::env(SCAN_CHAINS) - 1}]] [chains_of $registers(clk_reg) 1]]
 set chain 0
 foreach order $chains {
-  set previous [port_net "scan_in\[$chain\]"]
+  set previous [drive_scan_in "scan_in\[$chain\]"]
   foreach inst $order {
     [$inst findITerm SCD] connect $previous
     set previous [output_net $inst]

@@ -118,10 +118,25 @@ module chest_rotate
     end
   end
 
-  assign tap_valid = (state == ROTATE_OUT);
-  assign done      = (state == ROTATE_OUT) && (tap_select == 3'd4);
-  assign tap_out_i = gain_limit(x);
-  assign tap_out_q = gain_limit(y);
+  // Output registers
+  // The gain removal and limit take half the period, and the entry registers stand across the estimator's
+  // memories from here, so each tap leaves through a register one cycle after ROTATE_OUT.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_valid <= 1'b0;
+      done      <= 1'b0;
+    end else begin
+      tap_valid <= (state == ROTATE_OUT);
+      done      <= (state == ROTATE_OUT) && (tap_select == 3'd4);
+    end
+  end
+
+  always_ff @(posedge busy_clock) begin
+    if (state == ROTATE_OUT) begin
+      tap_out_i <= gain_limit(x);
+      tap_out_q <= gain_limit(y);
+    end
+  end
 
   // Quadrant steps of vectoring (by the signs) and of rotation by -phi (by phi bits 11:10)
   logic signed [13:0] in_x;

@@ -110,7 +110,7 @@ check "angle accumulator" {
   if {!$loaded} { error "no database" }
   set angle_bits {}
   set rotator_registers 0
-  set rotator_gates 0
+  set rotator_gates {}
   foreach inst [$block getInsts] {
     set name [plain $inst]
     if {[regexp "^[string map {. \\.} $angle_prefix]\\\[(\\d+)\\\]" $name -> bit] && [is_register $inst]} {
@@ -118,7 +118,11 @@ check "angle accumulator" {
     }
     if {[string match $rotator_prefix.* $name]} {
       if {[is_register $inst]} { incr rotator_registers }
-      if {[string match *lgcp* [[$inst getMaster] getName]]} { incr rotator_gates }
+      # The flow copies each clock gate once for every leaf group (NAME_leafN), so groups are counted
+      if {[string match *lgcp* [[$inst getMaster] getName]]} {
+        regsub {_leaf[0-9]+$} $name {} gate
+        dict set rotator_gates $gate 1
+      }
     }
   }
 
@@ -150,8 +154,8 @@ check "angle accumulator" {
   } else {
     pass "angle accumulator $angle_prefix has $angle_width of $angle_width registers, each reaching the rotator"
   }
-  if {$rotator_registers == 0 || $rotator_gates != $rotator_stages} {
-    fault "rotator $rotator_prefix has $rotator_registers registers and $rotator_gates stage clock gates,\
+  if {$rotator_registers == 0 || [dict size $rotator_gates] != $rotator_stages} {
+    fault "rotator $rotator_prefix has $rotator_registers registers and [dict size $rotator_gates] stage clock gates,\
       expected $rotator_stages gates"
   } else {
     pass "rotator $rotator_prefix has $rotator_registers registers and $rotator_stages stage clock gates"
