@@ -155,7 +155,8 @@ final: $(GDS)
 
 # Sign-off
 # The flow from this checkout to GDS, the command in both modes at its three corners, then the project's own
-# checks with their bad inputs, and the hand-off views. Every step runs, and the target fails at the end if any
+# checks with their bad inputs, and the hand-off views. Then each ECO revision on the base's final database
+# (mk/eco.mk). Every step runs, and the target fails at the end if any
 # of them failed; the command's pending rows are in signoff/pending.
 SIGNOFF_OUT = build/signoff/ulrx_slice
 OWN_CHECKS = scan-shift reset-x measure-layout eco-ready views test-scan-shift test-reset-x test-measure-layout \
@@ -171,6 +172,7 @@ signoff: final
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 && echo "PASS $$check" || { echo "FAIL $$check"; failed="$$failed $$check"; }; \
 	done; \
+	$(MAKE) --no-print-directory signoff-revisions || failed="$$failed revisions"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: the command and every own check ran; see build/signoff/ulrx_slice.log for its verdict"
 

@@ -6,8 +6,10 @@ set block [ord::get_db_block]
 
 # Nets routed again besides the changed ones
 # The router stops with DRT-1231 at a pin that it cannot reach past the wires still standing. On an SRAM,
-# whose pins lie off the routing grid (DRT-0418), every signal net of the macro is taken out, since the
-# blocking wires belong to its neighbouring pins. On a cell, only the pin's net. It stops with DRT-0206
+# whose pins lie off the routing grid (DRT-0418), the blocking wires belong to its neighbouring pins, so the
+# nets of the macro's pins within 5 um of the named one are taken out too. Taking every net of the macro out
+# (165 on u_chan0) crowded Metal4 over it and the route stalled there (run e1). On a cell, only the pin's
+# net. It stops with DRT-0206
 # on a net that it tore up and could not join again within the net's old guides, and a net with a pin
 # outside its guides would do the same, so these get new guides too.
 set reroute [dict create]
@@ -15,7 +17,18 @@ foreach name $::env(ECO_REROUTE_PINS) {
   set pin [$block findITerm $name]
   if {$pin eq "NULL"} { error "eco: no pin $name" }
   set inst [$pin getInst]
-  set pins [expr {[[$inst getMaster] isBlock] ? [$inst getITerms] : [list $pin]}]
+  set pins [list $pin]
+  if {[[$inst getMaster] isBlock]} {
+    set reach [ord::microns_to_dbu 5.0]
+    set box [$pin getBBox]
+    foreach other [$inst getITerms] {
+      set near [$other getBBox]
+      if {[$near xMin] <= [$box xMax] + $reach && [$near xMax] >= [$box xMin] - $reach
+          && [$near yMin] <= [$box yMax] + $reach && [$near yMax] >= [$box yMin] - $reach} {
+        lappend pins $other
+      }
+    }
+  }
   foreach other $pins {
     set net [$other getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set reroute [$net getName] $net }

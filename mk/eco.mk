@@ -44,9 +44,47 @@ $(1)-layout: $(1)-synth
 	  ECO_OUTPUT=build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/$(1)/6_1_fill.odb \
 	  openroad -no_init -no_splash -threads $$(ECO_LAYOUT_THREADS) -exit eco/$(1)/layout.tcl \
 	  2>&1 | tee build/$(1)/src/build/$(1)/flow/logs/ihp-sg13g2/ulrx_slice/$(1)/layout.log
+
+# Final database, reports and GDS of the revision as a flow variant of its own in the copy. The constraints are
+# the base's, since neither ECO changes a clock, a port or an exception.
+$(1)-final: $(1)-layout
+	cp $$(ECO_BASE_WORK)/results/ihp-sg13g2/ulrx_slice/base/6_final.sdc $$(call eco_results,$(1))/6_1_fill.sdc
+	cp $$(ECO_BASE_WORK)/results/ihp-sg13g2/ulrx_slice/base/6_final.sdc $$(call eco_results,$(1))/6_final.sdc
+	$$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$(CURDIR)/build/$(1)/src/flow/config.mk \
+	  WORK_HOME=$$(CURDIR)/build/$(1)/src/build/$(1)/flow FLOW_VARIANT=$(1) do-6_report do-gds
+
+# Sign-off of the revision with its own configuration, then the project's own checks on its database
+$(1)-signoff:
+	mkdir -p build/signoff
+	failed=""; \
+	(cd build/$(1)/src && signoff run signoff/ulrx_slice-$(1).toml -j 4 --out $$(CURDIR)/build/signoff/ulrx_slice-$(1)) 2>&1 \
+	  | tee build/signoff/ulrx_slice-$(1).log || failed="$$$$failed signoff"; \
+	for check in scan-shift measure-layout views; do \
+	  $$(MAKE) --no-print-directory $$$$check SCAN_NETLIST=$$(call eco_results,$(1))/6_final.v SCAN_DB=$$(call eco_results,$(1))/6_final.odb \
+	    SCAN_WORK=build/$(1)/scan_shift MEASURE_DB=$$(call eco_results,$(1))/6_final.odb MEASURE_WORK=build/$(1)/measure \
+	    VIEWS=build/$(1)/views VIEW_DB=$$(call eco_results,$(1))/6_final.odb VIEW_GDS=$$(call eco_results,$(1))/6_final.gds \
+	    VIEW_FLOW_SDC=$$(call eco_results,$(1))/6_final.sdc > build/signoff/$(1)-$$$$check.log 2>&1 \
+	    && echo "PASS $(1) $$$$check" || { echo "FAIL $(1) $$$$check"; failed="$$$$failed $$$$check"; }; \
+	done; \
+	$$(MAKE) --no-print-directory -C build/$(1)/src reset-x > build/signoff/$(1)-reset-x.log 2>&1 \
+	  && echo "PASS $(1) reset-x" || { echo "FAIL $(1) reset-x"; failed="$$$$failed reset-x"; }; \
+	if [ -n "$$$$failed" ]; then echo "$(1): failed:$$$$failed"; exit 1; fi
 endef
 
+eco_results = build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/$(1)
+
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+# Every revision's layout, sign-off and own checks, after the base's
+.PHONY: signoff-revisions
+signoff-revisions:
+	failed=""; \
+	for revision in $(ECO_REVISIONS); do \
+	  $(MAKE) --no-print-directory $$revision-final > build/signoff/$$revision-final.log 2>&1 \
+	    || { echo "FAIL $$revision layout"; failed="$$failed $$revision"; continue; }; \
+	  $(MAKE) --no-print-directory $$revision-signoff || failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff-revisions: failed:$$failed"; exit 1; fi
 
 # The count passes on its small base against itself, and fails on each bad input in tests/cases/eco_count
 .PHONY: test-eco-count

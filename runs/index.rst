@@ -28,6 +28,9 @@ r9   8a2ddfb    clock tree     -0.616     -2.60     +0.027    --       --    2,6
 r10  1e4dc0e    clock tree     -0.019     -0.040    +0.029    --       --    2,679.84 x 1,678.32 um    --
 r10  1e4dc0e    global route   -2.050     -234.2    -0.201    0        --    2,679.84 x 1,678.32 um    66,668 instances
 r11  d9f0695    global route   stopped at GRT-0116 (overflow 1 in three grid cells after repair), clean checkout, 8 threads
+a1   68fa72d    global route   stopped at GRT-0116 after repair left -2.981 ns (1 overflow in three cells), clean checkout
+a2   e3575c5    global route   -1.236     -343.8    +0.030   0        --    2,679.84 x 1,678.32 um    64,853 instances
+a3   cdcde58    global route   -1.596     -344.2    +0.061   0        --    2,679.84 x 1,678.32 um    65,350 instances
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed
 ==== ========== ============== ========== ========= ========= ======== ===== ========================= =========================
@@ -56,6 +59,8 @@ Records
   the comparison of the global-route estimate with extraction that sets the global route's wire RC.
 - ``r5_r10_new_placement.rst``: keep-outs, read registers at the macro pins, shared ties, the store's
   per-bank select, gate copies, the rebuffer chains and the ingress table, to global route.
+- ``a1_clean_checkout.rst``: ``make signoff`` on a clean checkout stopped at global route, the rotator's
+  path into the entry registers, and the fixes of runs a2 and a3.
 
 ``p2_placed.png`` is the placed layout of p2 (3 um a pixel): macros in olive, standard cells in grey, pins
 on the west (samples), east (decoded blocks) and south (register port and scan) edges.

@@ -1,0 +1,257 @@
+=================================================
+Astragalus-ULRX receiver slice: integration notes
+=================================================
+
+``ulrx_slice`` is one of the four receiver slices of the uplink baseband. It is a flat, wire-bound block
+in IHP SG13G2 that holds 15 SRAM macros, runs on two asynchronous clocks (``clk`` at 137 MHz and
+``clk_reg`` at 50 MHz) and has full scan. Samples come in from the front end on the west edge, decoded
+blocks leave for the MAC on the east edge, and the register port and the test pins sit on the south
+edge. What the ports and registers do is specified in the interface specification, and the floorplan and
+clocking in the design plan. Here we collect what the chip needs to place, supply and time the block.
+
+The block is not signed off yet. The layout that we hand off is run r10's routed database, on which the
+sign-off run s2 was made, and each measured figure below names its run from the table of runs.
+
+Outline and layers
+==================
+
+The die is a rectangle of 2,700 x 1,701 um. The core is inset by 10.08 um at the west and east edges and
+by 11.34 um at the south and north edges. It was sized at RTL freeze from the frozen netlist at 46%
+utilization of cells and macros, 1.6 wide to 1 high (the design plan, section Floorplan), and it stays
+fixed for the ECO revisions.
+
+============================ ================================ =====
+figure                       value                            run
+============================ ================================ =====
+die                          2,700 x 1,701 um (4,592,700 um2) s2
+core                         2,679.84 x 1,678.32 um           s2
+starting utilization         47.1%                            r10
+standard cells, routed       64,633                           s2
+signal wire                  4,675,566 um                     s2
+power on the test workload   66.7 mW                          s2
+============================ ================================ =====
+
+The block uses Metal1 to TopMetal1, and its signals route on Metal2 to TopMetal1. The LEF view blocks
+each layer that the block uses over the whole outline. Only TopMetal2 is free above it, and that layer
+belongs to the chip grid.
+
+Pins
+====
+
+The 158 signal pins follow the data flow. ``flow/pins.tcl`` gives each group an edge and a span between
+the macro rows, and the pin placer orders the pins inside that span. We take the exact positions from
+the LEF view. The flow keeps the platform's pin layers, which are Metal3 on the west and east edges
+and Metal2 on the south edge. The spans below are worked out from the script's rules and the macro rows
+of the design plan (section Floorplan), in die coordinates.
+
+====== ========================================================= ===== ========= =========================
+edge   pins                                                      count layer     span (um)
+====== ========================================================= ===== ========= =========================
+west   ``clk``, ``rst_n``, ``smp_valid``, ``smp_ready``,         28    Metal3    y 388.3 to 1,291.7
+       ``smp_iq[15:0]``, ``smp_tag[7:0]``
+east   ``dec_valid``, ``dec_ready``, ``dec_data[31:0]``,         35    Metal3    y 408.3 to 1,170.7
+       ``dec_last``
+south  ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_ack``,     95    Metal2    x 1,688.6 to 2,680.0
+       ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``,
+       ``reg_rdata[31:0]``, ``scan_en``, ``scan_mode``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+top    ``VDD``, ``VSS``                                          2     TopMetal1 straps over the whole core
+====== ========================================================= ===== ========= =========================
+
+The west span lies between rows S2 and N2 with 20 um to spare at each end, the east span between the
+keep-out of the soft-bit buffers and the survivor memory, and the south span in the corner that row S1
+leaves open east of ``u_bank9``. The front end sits in the far corner by the radio interface, and the
+west budget leaves no room for pipeline flops on its route, so we ask the chip to keep that route short
+and direct.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``. The chip brings one voltage, because the SRAMs' array
+supply (``VDDARRAY!``) is tied to ``VDD`` inside the block. The supply pins are the block's TopMetal1
+straps, 2.2 um wide, which run north to south over the core with a VDD and a VSS strap in every 75.6 um
+and an offset of 13.6 um (``flow/pdn.tcl``). Metal1 rails feed the rows from them,
+and Metal5 straps every 15 um join the macros' Metal4 supply pins to them.
+
+The chip grid's TopMetal2 straps run east to west across the block, and the interface specification
+(section Integration notes) takes them to run every 75.6 um, the pitch of the block's own straps. The
+chip places a TopVia2 at every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net, and
+these crossings are the block's feed points.
+
+The block's own static drop is measured from the feed points, and the chip grid's drop up to them adds to
+it. The chip's grid can therefore take the chip's limit less the block's drop.
+
+=================================================== ======================================= =====
+figure                                              value                                   run
+=================================================== ======================================= =====
+specification's limit on the block, per rail        2%
+block drop on r2's layout                           0.14%                                   s1
+block drop on r10's layout                          within 2% (the ir check passes), figure s2
+                                                    not recorded
+share left to the chip grid, r10's layout           not measured yet
+=================================================== ======================================= =====
+
+On r2's layout the block left 1.86% of a 2% rail to the chip grid. That figure does not carry over to
+r10's layout, which draws 66.7 mW against 53.3 mW in s1, so until the drop is measured on r10 the chip
+should count on no more than the block's limit of 2%.
+
+Clocks and resets
+=================
+
+=========== ====== ================ ================ =====================================================
+clock       edge   ``func``         ``shift``        insertion delay at the registers
+=========== ====== ================ ================ =====================================================
+``clk``     west   137 MHz, 7.30 ns 25 MHz, 40 ns    3.371 ns mean at slow (2.940 to 3.656), 1.755 ns at
+                                                     fast, placement parasitics after the tree (r10)
+``clk_reg`` south  50 MHz, 20 ns    25 MHz, 40 ns    0.448 ns mean at slow (0.438 to 0.456), 0.200 ns at
+                                                     fast, on p2's placement (c1)
+=========== ====== ================ ================ =====================================================
+
+The two clocks need no phase relation. Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns in both
+modes, with 5% OCV, setup at slow_1p08V_125C and hold at fast_1p32V_m40C. The late end of ``clk`` is the
+bank read registers, which are clocked behind their macros on purpose. The insertion delay of the routed
+layout is not recorded. In s2 ``make measure-layout`` measured it and passed its limit of 3.5 ns on the
+mean of ``clk`` at slow, but the run record keeps no figure, and no record reports ``clk_reg`` on r10.
+
+Both resets are asynchronous and active low, and both clocks must run while either is asserted. The chip
+needs no timing relation between a reset and a clock, because the block's constraints bound the reset
+paths inside it to 7.30 ns.
+
+============= ====== ============================== ===================================================
+reset         edge   minimum length                 resets
+============= ====== ============================== ===================================================
+``rst_n``     west   80 ns (4 ``clk_reg`` periods)  the core on ``clk``, register file included
+``rst_reg_n`` south  40 ns (2 ``clk_reg`` periods)  the register port's own side on ``clk_reg``
+============= ====== ============================== ===================================================
+
+At power-up both resets are asserted together for at least 80 ns, and they may be released in either
+order. What each reset does to a transfer in flight is given in the interface specification, section
+Resets.
+
+Port budgets
+============
+
+The budgets are the time taken outside the block, in ``func`` mode, counted from the port's clock at
+the mean arrival of the block's registers (the constraints use the register nearest that mean as the
+reference pin). The chip's clock must therefore reach the front end's, the MAC's and the register
+master's flops in step with the block's registers, which sit about 3.4 ns behind the ``clk`` pin at slow
+in r10. Every minimum delay is 0 ns for hold. Every input is taken to be driven by ``sg13g2_buf_4``, and
+every output to carry 20 fF. The Liberty views leave that driver out, and the chip times its own driver at
+the pins.
+
+========================================================== =========== ======== =============== =====
+ports                                                      clock       period   input or output share
+========================================================== =========== ======== =============== =====
+``smp_valid``, ``smp_iq``, ``smp_tag``, ``smp_ready``      ``clk``     7.30 ns  4.75 ns         65%
+``dec_ready``, ``dec_valid``, ``dec_data``, ``dec_last``   ``clk``     7.30 ns  3.3 ns          45%
+``reg_*``                                                  ``clk_reg`` 20 ns    8.0 ns          40%
+``scan_in[6:0]``, ``scan_out[6:0]``                        ``clk``     7.30 ns  2.92 ns         40%
+``scan_in[7]``, ``scan_out[7]``                            ``clk_reg`` 20 ns    8.0 ns          40%
+every port in ``shift``                                    its clock   40 ns    16.0 ns         40%
+========================================================== =========== ======== =============== =====
+
+All outputs come straight from registers. Port registers are clocked within 0.5 ns of their clock's
+mean arrival, which run s2 met. ``scan_en`` and ``scan_mode`` are held at 0 in ``func`` at sign-off. The
+Liberty views do not time them, nor ``reg_wdata[31:16]``, which no register reads.
+
+Scan
+====
+
+Scan is full, with eight chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are
+on ``clk`` and chain 7 on ``clk_reg``, so no chain crosses a clock domain and no lockup latch is needed.
+In run r10 the chains hold 1,044 or 1,045 registers on ``clk`` and 71 on ``clk_reg`` (7,381 in all), and
+``make scan-shift`` shifted through every chain of the final netlist in s2.
+
+=========== ============= =========== =====================================================================
+mode        ``scan_mode`` ``scan_en`` the block
+=========== ============= =========== =====================================================================
+``func``    0             0           runs normally
+``shift``   1             1           shifts every chain, takes both resets straight from their ports,
+                                      opens every clock gate and holds the memory enables off
+=========== ============= =========== =====================================================================
+
+In ``shift`` the tester drives both clocks at 25 MHz from separate pins with no fixed phase, and holds
+both resets high while shifting.
+
+Revisions
+=========
+
+All three revisions have the same ports, pins, pin order and outline, which the ECO revisions' sign-off
+configurations hold to the base's routed database. They keep the cell name ``ulrx_slice``, and a chip takes
+one of them. Each ECO revision is the base with its own patch, so
+ECO B does not contain ECO A. The differences are in two registers, which read as zero in the base.
+
+======== ====================== ============================================== ========================
+revision sign-off name          registers 0x06 and 0x07                        at reset values
+======== ====================== ============================================== ========================
+base     ``ulrx_slice``         both reserved, read as zero, writes ignored    as specified
+ECO A    ``ulrx_slice-eco_a``   ERASE_THRESHOLD at 0x06, read/write, 10 bits   exactly as the base
+                                (9:0), burst erasure
+ECO B    ``ulrx_slice-eco_b``   OFFSET_INCREMENT at 0x07, read/write, 12 bits  same output as the base,
+                                (11:0, two's complement), carrier-offset ramp  burst passes up to four
+                                                                               cycles longer
+======== ====================== ============================================== ========================
+
+In ECO A a burst whose energy is below the threshold is not combined, and software that wants one
+threshold for a whole block writes it while STATUS shows no pass running. In ECO B the increment sets a
+carrier-offset ramp, and software writes it only once every block opened before the write has been sent.
+The interface specification of each revision gives the full outcome. ECO A adds 11 flops and about 125
+gates, and ECO B 16 flops and 425 gates (208 if the kept angle accumulators count as unchanged), which is
+over the specification's 150 (``make eco_a-count`` and ``make eco_b-count``, as the README reports them).
+The new flops join existing clock leaves and chains. The chain lengths, and with them the test
+patterns, therefore differ by revision.
+
+Hand-off views
+==============
+
+``make views`` builds every view of the base from the final database into ``build/flow/views`` and checks
+each one before it takes its final name. The views are not committed. Run s2 built and checked them all
+on r10's layout. No target builds views of the ECO revisions.
+
+================== ======================================================== =================================
+target             view                                                     state
+================== ======================================================== =================================
+``views-gds``      ``ulrx_slice.gds`` (from ``make final``)                 built in s2
+``views-lef``      ``ulrx_slice.lef``, abstract with supply pins on         built in s2
+                   TopMetal1 and TopMetal2 left free
+``views-lib``      ``ulrx_slice_slow_1p08V_125C.lib``,                      built in s2
+                   ``ulrx_slice_typ_1p20V_25C.lib``,
+                   ``ulrx_slice_fast_1p32V_m40C.lib``, ``func`` mode
+``views-netlist``  ``ulrx_slice.v`` and ``ulrx_slice.pg.v``, without fill,  built in s2
+                   tap and end-cap cells
+``views-spef``     ``ulrx_slice_<corner>.spef`` for the same three corners  built in s2
+``views-sdc``      ``ulrx_slice.sdc`` (``func``), ``ulrx_slice_shift.sdc``, built in s2
+                   ``ulrx_slice_final.sdc`` (the flow's own)
+ECO A, ECO B       any view                                                 not built, no layout yet
+================== ======================================================== =================================
+
+Note that the three SPEF views differ only in their corner name, because the kit has one set of
+extraction rules. The fast Liberty view uses the SRAMs' -55 C view, since they have none at -40 C. The
+Liberty views time ``func`` only, and the chip times ``shift`` from the netlist, the SPEF and
+``ulrx_slice_shift.sdc``.
+Both mode SDCs source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, and the chip's timing tool needs
+that file to read them.
+
+Open
+====
+
+Each item below stands in the pending list of the sign-off configuration or in the README, section Open.
+
+============================================= ===================================================== =====
+item                                          figure                                                run
+============================================= ===================================================== =====
+setup at slow                                 -0.655 ns on 9 of 16,465 endpoints, TNS -3.12 ns      s2
+hold at fast                                  -0.077 ns, 42 endpoints in ``func`` and 10 in         s2
+                                              ``shift``
+slew and capacitance                          2 and 5 pins over, ``scan_in[6]`` without a buffer    s2
+clock-pin slew at typical                     162.45 ps against 150 on 9 of 7,381 pins              s2
+ECO readiness                                 two checks fail                                       s2
+placed size                                   64,633 cells against the 32,000-cell estimate         s2
+ECO B size                                    425 gates against 150
+ECO revisions                                 no layout, no views, no hand-off
+build from a clean checkout in one go         stopped at global route (GRT-0116)                    r11
+kit's extra rules and density                 not run
+============================================= ===================================================== =====
+
+The setup and hold misses wait for the timing ECO stage, whose routing does not converge over
+``u_chan0`` (the design review, finding 27). The views will change once they close.
