@@ -390,7 +390,17 @@ def write_layout(path, base, eco, added, new, changed):
         name = eco.registers[key]
         cell, pins = eco.instances[name]
         flops.append((name, cell, key, source(pins["D"][0]), reference(key, "RESET_B")))
-    rewired = [(base.registers[key], source(eco.instances[eco.registers[key]][1]["D"][0])) for key in changed]
+    # A changed register is rewired on each input that now computes another function: D of a flop, the
+    # enable of a clock gate
+    rewired = []
+    for key in changed:
+        cell, pins = eco.instances[eco.registers[key]]
+        base_pins = base.instances[base.registers[key]][1]
+        for pin in sorted(pins):
+            if pin not in eco.liberty[cell]["inputs"] or pin.startswith("CLK") or pin not in base_pins:
+                continue
+            if eco.value(pins[pin][0]) != base.value(base_pins[pin][0]):
+                rewired.append((base.registers[key], source(pins[pin][0]), pin))
 
     with open(path, "w") as handle:
         handle.write("# Written by scripts/eco_count.py from the base's and the ECO's synthesized netlists\n")
