@@ -57,7 +57,7 @@ $(1)-final: $(1)-layout
 $(1)-signoff:
 	mkdir -p build/signoff
 	failed=""; \
-	(cd build/$(1)/src && signoff run signoff/ulrx_slice-$(1).toml -j 4 --out $$(CURDIR)/build/signoff/ulrx_slice-$(1)) 2>&1 \
+	(cd build/$(1)/src && signoff run signoff/ulrx_slice-$(1).toml -D base=$$(abspath $$(ECO_BASE_WORK)) -j 4 --out $$(CURDIR)/build/signoff/ulrx_slice-$(1)) 2>&1 \
 	  | tee build/signoff/ulrx_slice-$(1).log || failed="$$$$failed signoff"; \
 	for check in scan-shift measure-layout views; do \
 	  $$(MAKE) --no-print-directory $$$$check SCAN_NETLIST=$$(call eco_results,$(1))/6_final.v SCAN_DB=$$(call eco_results,$(1))/6_final.odb \

@@ -31,6 +31,7 @@ r11  d9f0695    global route   stopped at GRT-0116 (overflow 1 in three grid cel
 a1   68fa72d    global route   stopped at GRT-0116 after repair left -2.981 ns (1 overflow in three cells), clean checkout
 a2   e3575c5    global route   -1.236     -343.8    +0.030   0        --    2,679.84 x 1,678.32 um    64,853 instances
 a3   cdcde58    global route   -1.596     -344.2    +0.061   0        --    2,679.84 x 1,678.32 um    65,350 instances
+a3   cdcde58    detailed route stopped by hand in iteration 13 (521 markers, 556 after iteration 10), to leave the cores to a2
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed
 ==== ========== ============== ========== ========= ========= ======== ===== ========================= =========================
