@@ -267,9 +267,11 @@ the floorplan check that CI runs on the placed design. A check marked (planned) 
        incremental route of the timing ECO stalled there (128 markers after 14 iterations; 598 after 11
        with every net rerouted from its guides), so the ECO cannot reach ``final``.
      - high
-     - Open. Planned: a routing blockage on Metal4 over every macro and fewer nets across the estimator
-       island, for example by keeping the equalizer's logic on one side of it. Not run yet.
-     - Runs r2, r10 and e1.
+     - Open. Run a2's detailed route stalled there too (about 550 markers after 20 iterations, shorts to
+       ``VDD`` and ``VSS`` on Metal4 over ``u_chan0`` and ``u_chan1``). A global-route region adjustment
+       of Metal4 over the macros left the route unchanged (a4). Run a5 puts a Metal4 routing blockage in
+       every gap between a macro's supply pins (``flow/macro_routing.tcl``).
+     - Runs r2, r10, e1, a2, a4 and a5.
    * - 28
      - The estimator's rotator drove its gain removal and 10-bit limit (about 27 gates, 3.8 ns at slow)
        straight into the entry registers, which sit between ``u_chan1`` and ``u_chan0``, 140 um away

@@ -195,9 +195,8 @@ ECO B    ``ulrx_slice-eco_b``   OFFSET_INCREMENT at 0x07, read/write, 12 bits  s
 In ECO A a burst whose energy is below the threshold is not combined, and software that wants one
 threshold for a whole block writes it while STATUS shows no pass running. In ECO B the increment sets a
 carrier-offset ramp, and software writes it only once every block opened before the write has been sent.
-The interface specification of each revision gives the full outcome. ECO A adds 11 flops and about 125
-gates, and ECO B 16 flops and 425 gates (208 if the kept angle accumulators count as unchanged), which is
-over the specification's 150 (``make eco_a-count`` and ``make eco_b-count``, as the README reports them).
+The interface specification of each revision gives the full outcome. ECO A adds 11 flops and 121 gates, and ECO B 16 flops and 284 gates, which is over the
+specification's 150 (``make eco_a-count`` and ``make eco_b-count`` against run a2's base netlist).
 The new flops join existing clock leaves and chains. The chain lengths, and with them the test
 patterns, therefore differ by revision.
 
@@ -247,7 +246,7 @@ slew and capacitance                          2 and 5 pins over, ``scan_in[6]`` 
 clock-pin slew at typical                     162.45 ps against 150 on 9 of 7,381 pins              s2
 ECO readiness                                 two checks fail                                       s2
 placed size                                   64,633 cells against the 32,000-cell estimate         s2
-ECO B size                                    425 gates against 150
+ECO B size                                    284 gates against 150                                 a2
 ECO revisions                                 no layout, no views, no hand-off
 build from a clean checkout in one go         stopped at global route (GRT-0116)                    r11
 kit's extra rules and density                 not run

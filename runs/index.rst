@@ -32,6 +32,8 @@ a1   68fa72d    global route   stopped at GRT-0116 after repair left -2.981 ns (
 a2   e3575c5    global route   -1.236     -343.8    +0.030   0        --    2,679.84 x 1,678.32 um    64,853 instances
 a3   cdcde58    global route   -1.596     -344.2    +0.061   0        --    2,679.84 x 1,678.32 um    65,350 instances
 a3   cdcde58    detailed route stopped by hand in iteration 13 (521 markers, 556 after iteration 10), to leave the cores to a2
+a4   372c20d    global route   identical to a2 (Metal4 region adjustment over the macros had no effect), stopped
+a5   0a1baf8    detailed route Metal4 blockages between the macros' supply pins: 515 markers after iteration 5, 334 after 11
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed
 ==== ========== ============== ========== ========= ========= ======== ===== ========================= =========================
@@ -60,6 +62,9 @@ Records
   the comparison of the global-route estimate with extraction that sets the global route's wire RC.
 - ``r5_r10_new_placement.rst``: keep-outs, read registers at the macro pins, shared ties, the store's
   per-bank select, gate copies, the rebuffer chains and the ingress table, to global route.
+- ``a2_a5_clean_runs.rst``: runs a2 to a5 from placement to detailed routing, and the router's stall over
+  the estimator's memories.
+- ``eco_b_count.rst``: ECO B's gate count and the three ways of building the ramp.
 - ``a1_clean_checkout.rst``: ``make signoff`` on a clean checkout stopped at global route, the rotator's
   path into the entry registers, and the fixes of runs a2 and a3.
 
