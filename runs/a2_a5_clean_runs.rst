@@ -61,5 +61,13 @@ Attempts at the hot spot
 - Run a5 (commit 0a1baf8) took the same database and put a Metal4 routing blockage in every gap between a
   macro's supply pins, 0.5 um clear of them (1,927 blockages, ``flow/macro_routing.tcl``). Global route was
   again identical, as expected. After five iterations the detailed route had 515 markers, 367 on Metal4,
-  again shorts to ``VDD`` and ``VSS`` over the two memories, some in the middle of a blocked gap. Why the
-  router still places Metal4 there was not found in this session.
+  again shorts to ``VDD`` and ``VSS`` over the two memories. Read against the memory's LEF, the shorts sit
+  on the supply pin columns: with the gaps blocked, the columns were the only Metal4 left over the macro,
+  and the router still dropped wires onto them to reach the free Metal5 tracks between the straps. It
+  was stopped after 13 iterations (331 markers).
+- Run a6 (commit 4cca290) blocks Metal4 over each macro's whole outline, pin columns included, so that the
+  Metal5 tracks over a memory can be reached only from Metal5 itself or from TopMetal1. It started from
+  a2's tree at 19:45 and had not reached detailed routing when this record was written.
+
+Run a2's route had 89 markers after its 24th iteration and 204 after its 25th, and was still running when
+this record was written, so neither a2 nor any later run has a sign-off figure.

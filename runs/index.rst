@@ -27,13 +27,14 @@ r7   8a2ddfb    global route   -2.499     -565.2    -0.339    0        --    2,6
 r9   8a2ddfb    clock tree     -0.616     -2.60     +0.027    --       --    2,679.84 x 1,678.32 um    --
 r10  1e4dc0e    clock tree     -0.019     -0.040    +0.029    --       --    2,679.84 x 1,678.32 um    --
 r10  1e4dc0e    global route   -2.050     -234.2    -0.201    0        --    2,679.84 x 1,678.32 um    66,668 instances
-r11  d9f0695    global route   stopped at GRT-0116 (overflow 1 in three grid cells after repair), clean checkout, 8 threads
-a1   68fa72d    global route   stopped at GRT-0116 after repair left -2.981 ns (1 overflow in three cells), clean checkout
-a2   e3575c5    global route   -1.236     -343.8    +0.030   0        --    2,679.84 x 1,678.32 um    64,853 instances
-a3   cdcde58    global route   -1.596     -344.2    +0.061   0        --    2,679.84 x 1,678.32 um    65,350 instances
-a3   cdcde58    detailed route stopped by hand in iteration 13 (521 markers, 556 after iteration 10), to leave the cores to a2
-a4   372c20d    global route   identical to a2 (Metal4 region adjustment over the macros had no effect), stopped
-a5   0a1baf8    detailed route Metal4 blockages between the macros' supply pins: 515 markers after iteration 5, 334 after 11
+r11  d9f0695    global route   stopped    --        --        1        --    2,679.84 x 1,678.32 um    GRT-0116 after repair, clean checkout, 8 threads
+a1   68fa72d    global route   stopped    --        --        1        --    2,679.84 x 1,678.32 um    GRT-0116 after repair left -2.981 ns
+a2   e3575c5    global route   -1.236     -343.8    +0.030    0        --    2,679.84 x 1,678.32 um    64,853 instances
+a3   cdcde58    global route   -1.596     -344.2    +0.061    0        --    2,679.84 x 1,678.32 um    65,350 instances
+a3   cdcde58    detail route   --         --        --        --       521   2,679.84 x 1,678.32 um    stopped by hand in iteration 13
+a4   372c20d    global route   --         --        --        0        --    2,679.84 x 1,678.32 um    same as a2, stopped
+a5   0a1baf8    detail route   --         --        --        --       331   2,679.84 x 1,678.32 um    Metal4 gap blockages, stopped after 13 iterations
+a6   4cca290    global route   --         --        --        --       --    2,679.84 x 1,678.32 um    Metal4 blockage over each macro, running
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed
 ==== ========== ============== ========== ========= ========= ======== ===== ========================= =========================
