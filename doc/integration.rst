@@ -248,7 +248,7 @@ ECO readiness                                 two checks fail                   
 placed size                                   64,633 cells against the 32,000-cell estimate         s2
 ECO B size                                    284 gates against 150                                 a2
 ECO revisions                                 no layout, no views, no hand-off
-build from a clean checkout in one go         stopped at global route (GRT-0116)                    r11
+build from a clean checkout in one go         a1 stopped at global route, a2 not yet routed         a2
 kit's extra rules and density                 not run
 ============================================= ===================================================== =====
 
