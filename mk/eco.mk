@@ -34,9 +34,12 @@ $(1)-count: $(1)-synth
 
 # Layout ECO on the base's final database, written as the revision's own flow variant in the copy. The
 # count lists the new cones for it, with each input found in the base netlist that the database was built from.
+# A revision over the gate or flop limits is still laid out, so that its sign-off shows the rest; NAME-count
+# and the revision's frozen check judge the limits.
 $(1)-layout: $(1)-synth
 	mkdir -p build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/$(1) build/$(1)/src/build/$(1)/flow/logs/ihp-sg13g2/ulrx_slice/$(1)
-	python3 scripts/eco_count.py --base $$(ECO_BASE_NETLIST) \
+	rm -f build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/$(1)/cones.tcl
+	python3 scripts/eco_count.py --layout-only --base $$(ECO_BASE_NETLIST) \
 	  --eco build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/base/1_2_yosys.v \
 	  --layout-tcl build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/$(1)/cones.tcl
 	$$(ECO_ENV) ECO_BASE_DB=$$(ECO_BASE_DB) \

@@ -420,6 +420,9 @@ def main():
     parser.add_argument("--liberty", nargs="+", help="standard-cell Liberty files (default: the kit's slow corner)")
     parser.add_argument("--macro-liberty", nargs="*", help="macro Liberty files (default: the kit's SRAMs)")
     parser.add_argument("--layout-tcl", help="write the new gates, flops and rewired registers for the layout ECO")
+    parser.add_argument("--layout-only", action="store_true",
+                        help="with --layout-tcl: write the lists and print the counts, and leave the verdict on the "
+                             "limits to the count's own run (the layout of a revision over them is still built)")
     parser.add_argument("--max-gates", type=int, default=150)
     parser.add_argument("--max-flops", type=int, default=16)
     args = parser.parse_args()
@@ -493,7 +496,15 @@ def main():
     print("new gates by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
     print(f"eco count: {len(new)} flops, {len(added)} gates, {len(new) + len(added)} cells "
           f"({len(changed)} changed registers); limits {args.max_flops} flops, {args.max_gates} gates")
-    if len(new) > args.max_flops or len(added) > args.max_gates:
+    over = len(new) > args.max_flops or len(added) > args.max_gates
+    if args.layout_only:
+        if not args.layout_tcl:
+            print("eco count: FAIL --layout-only without --layout-tcl")
+            return 1
+        print(f"eco count: layout lists written to {args.layout_tcl}; "
+              f"{'over' if over else 'within'} the limits, which the count's own run judges")
+        return 0
+    if over:
         print("eco count: FAIL over the limits")
         return 1
     print("eco count: within the limits")
