@@ -10,6 +10,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 ORFS_SETTING = $$($(ORFS) -s print-$(1) | sed 's/^[A-Z_0-9]*: //')
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ulrx_slice/base
 LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/ulrx_slice/base
+REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ulrx_slice/base
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 CONSTRAINTS = constraints/ulrx_slice.sdc constraints/ulrx_slice_shift.sdc
 PLACED = $(RESULTS)/3_3_place_gp.odb

@@ -39,6 +39,33 @@ foreach name $::env(ECO_REROUTE_NETS) {
   if {$net eq "NULL"} { error "eco: no net $name" }
   dict set reroute $name $net
 }
+# Nets in the full route's leftover markers
+# The detailed router can end with a few signal wires across a memory through its Metal4 obstruction (run
+# a8). Those nets are taken out and get new guides, as the repair's nets do.
+if {[info exists ::env(ECO_ROUTE_MARKERS)] && $::env(ECO_ROUTE_MARKERS) ne ""} {
+  if {![file exists $::env(ECO_ROUTE_MARKERS)]} { error "eco: no router report $::env(ECO_ROUTE_MARKERS)" }
+  set report [open $::env(ECO_ROUTE_MARKERS)]
+  set marked 0
+  set gone 0
+  while {[gets $report line] >= 0} {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    foreach source [split $sources] {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+      if {$net eq "NULL"} {
+        # taken out by the repair
+        incr gone
+        continue
+      }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set reroute [$net getName] $net
+      incr marked
+    }
+  }
+  close $report
+  puts "eco: $marked marker sources in $::env(ECO_ROUTE_MARKERS), $gone nets of it no longer in the database"
+}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
   set guides [lmap guide [$net getGuides] { $guide getBox }]
