@@ -267,11 +267,14 @@ the floorplan check that CI runs on the placed design. A check marked (planned) 
        incremental route of the timing ECO stalled there (128 markers after 14 iterations; 598 after 11
        with every net rerouted from its guides), so the ECO cannot reach ``final``.
      - high
-     - Open. Run a2's detailed route stalled there too (about 550 markers after 20 iterations, shorts to
-       ``VDD`` and ``VSS`` on Metal4 over ``u_chan0`` and ``u_chan1``). A global-route region adjustment
-       of Metal4 over the macros left the route unchanged (a4). Run a5 puts a Metal4 routing blockage in
-       every gap between a macro's supply pins (``flow/macro_routing.tcl``).
-     - Runs r2, r10, e1, a2, a4 and a5.
+     - Just before global routing, ``flow/macro_routing.tcl`` puts a Metal4 obstruction over every
+       memory and a Metal5 obstruction over ``u_chan0`` and ``u_chan1``. Vertical crossings then use
+       TopMetal1, and the horizontal nets that ran over the island on Metal5 go round it. Metal4 alone
+       (a7) still left wires dropping into the outline to reach Metal5 tracks there. Blockages in the pin
+       gaps (a5) and a region adjustment (a4) did not help. The ECO stage also reroutes any net left in
+       the full route's markers.
+     - Runs a2, a4, a5, a7 (not converging) and a8 (0 markers after 21 iterations and after each
+       antenna round).
    * - 28
      - The estimator's rotator drove its gain removal and 10-bit limit (about 27 gates, 3.8 ns at slow)
        straight into the entry registers, which sit between ``u_chan1`` and ``u_chan0``, 140 um away

@@ -34,7 +34,11 @@ a3   cdcde58    global route   -1.596     -344.2    +0.061    0        --    2,6
 a3   cdcde58    detail route   --         --        --        --       521   2,679.84 x 1,678.32 um    stopped by hand in iteration 13
 a4   372c20d    global route   --         --        --        0        --    2,679.84 x 1,678.32 um    same as a2, stopped
 a5   0a1baf8    detail route   --         --        --        --       331   2,679.84 x 1,678.32 um    Metal4 gap blockages, stopped after 13 iterations
-a6   4cca290    global route   --         --        --        --       --    2,679.84 x 1,678.32 um    Metal4 blockage over each macro, running
+a6   4cca290    global route   --         --        --        --       --    2,679.84 x 1,678.32 um    Metal4 blockage over each macro, stopped at session end
+a7   c990dff    global route   -1.236     -343.8    +0.030    0        --    2,679.84 x 1,678.32 um    Metal4 over each macro, clean checkout
+a7   c990dff    detail route   --         --        --        --       544   2,679.84 x 1,678.32 um    stopped in iteration 18
+a8   70ee1a7    global route   -1.208     -331.3    +0.030    0        --    2,679.84 x 1,678.32 um    Metal5 over u_chan0 and u_chan1 too; a7's tree
+a8   70ee1a7    routed         --         --        --        --       0     2,679.84 x 1,678.32 um    converged in 21 iterations
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed
 ==== ========== ============== ========== ========= ========= ======== ===== ========================= =========================
@@ -66,6 +70,8 @@ Records
 - ``a2_a5_clean_runs.rst``: runs a2 to a5 from placement to detailed routing, and the router's stall over
   the estimator's memories.
 - ``eco_b_count.rst``: ECO B's gate count and the three ways of building the ramp.
+- ``a7_a8_macro_obstructions.rst``: Metal4 obstructions over the memories (a7) and Metal5 over the
+  estimator's two (a8), the first base to finish detailed routing since r10.
 - ``a1_clean_checkout.rst``: ``make signoff`` on a clean checkout stopped at global route, the rotator's
   path into the entry registers, and the fixes of runs a2 and a3.
 
