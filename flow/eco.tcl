@@ -91,12 +91,14 @@ foreach macro [$block getInsts] {
   foreach pin [$macro getITerms] {
     set net [$pin getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set pins_below [expr {[[$pin getBBox] yCenter] < [$outline yCenter]}]
+    set pin_box [$pin getBBox]
+    set pins_below [expr {[$pin_box yMin] + [$pin_box yMax] < [$outline yMin] + [$outline yMax]}]
     foreach other [$net getITerms] {
       set inst [$other getInst]
       if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} continue
       set box [$inst getBBox]
-      if {[$box xCenter] < [$outline xMin] || [$box xCenter] > [$outline xMax]} continue
+      set x_center [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$x_center < [$outline xMin] || $x_center > [$outline xMax]} continue
       if {$pins_below && [$box yMin] >= [$outline yMax] && [$box yMin] < [$outline yMax] + $behind} {
         $inst setLocation [$box xMin] [expr {[$outline yMin] - $halo - 2 * $row}]
       } elseif {!$pins_below && [$box yMax] <= [$outline yMin] && [$box yMax] > [$outline yMin] - $behind} {
