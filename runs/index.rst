@@ -39,6 +39,7 @@ a7   c990dff    global route   -1.236     -343.8    +0.030    0        --    2,6
 a7   c990dff    detail route   --         --        --        --       544   2,679.84 x 1,678.32 um    stopped in iteration 18
 a8   70ee1a7    global route   -1.208     -331.3    +0.030    0        --    2,679.84 x 1,678.32 um    Metal5 over u_chan0 and u_chan1 too; a7's tree
 a8   70ee1a7    routed         --         --        --        --       0     2,679.84 x 1,678.32 um    converged in 21 iterations
+s3   9a94eea    sign-off       -0.079     -0.221    -0.148    0        0     2,679.84 x 1,678.32 um    66,291 placed, a8's layout
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed
 ==== ========== ============== ========== ========= ========= ======== ===== ========================= =========================
@@ -70,6 +71,7 @@ Records
 - ``a2_a5_clean_runs.rst``: runs a2 to a5 from placement to detailed routing, and the router's stall over
   the estimator's memories.
 - ``eco_b_count.rst``: ECO B's gate count and the three ways of building the ramp.
+- ``s3_signoff.rst``: ``make signoff`` on a8's routed layout, against s2, with the worst paths.
 - ``a7_a8_macro_obstructions.rst``: Metal4 obstructions over the memories (a7) and Metal5 over the
   estimator's two (a8), the first base to finish detailed routing since r10.
 - ``a1_clean_checkout.rst``: ``make signoff`` on a clean checkout stopped at global route, the rotator's
@@ -77,5 +79,6 @@ Records
 
 ``p2_placed.png`` is the placed layout of p2 (3 um a pixel): macros in olive, standard cells in grey, pins
 on the west (samples), east (decoded blocks) and south (register port and scan) edges.
+``a8_routed.png`` is a8's final layout (3 um a pixel, routing drawn).
 ``r10_routed.png`` is r10's final layout (3 um a pixel, routing drawn). ``r2_routed.png`` is r2's final layout (3 um a pixel) with its routing drawn
 in the viewer's layer colors.
