@@ -9,8 +9,8 @@ blocks leave for the MAC on the east edge, and the register port and the test pi
 edge. What the ports and registers do is specified in the interface specification, and the floorplan and
 clocking in the design plan. Here we collect what the chip needs to place, supply and time the block.
 
-The block is not signed off yet. The layout that we hand off is run r10's routed database, on which the
-sign-off run s2 was made, and each measured figure below names its run from the table of runs.
+The block is not signed off yet. The layout that we hand off is run a8's routed database, on which the
+sign-off run s3 was made, and each measured figure below names its run from the table of runs.
 
 Outline and layers
 ==================
@@ -23,12 +23,12 @@ fixed for the ECO revisions.
 ============================ ================================ =====
 figure                       value                            run
 ============================ ================================ =====
-die                          2,700 x 1,701 um (4,592,700 um2) s2
-core                         2,679.84 x 1,678.32 um           s2
+die                          2,700 x 1,701 um (4,592,700 um2) s3
+core                         2,679.84 x 1,678.32 um           s3
 starting utilization         47.1%                            r10
-standard cells, routed       64,633                           s2
-signal wire                  4,675,566 um                     s2
-power on the test workload   66.7 mW                          s2
+standard cells, routed       66,291                           s3
+signal wire                  4,626,351 um                     s3
+power on the test workload   66.2 mW                          s3
 ============================ ================================ =====
 
 The block uses Metal1 to TopMetal1, and its signals route on Metal2 to TopMetal1. The LEF view blocks
@@ -88,12 +88,12 @@ specification's limit on the block, per rail        2%
 block drop on r2's layout                           0.14%                                   s1
 block drop on r10's layout                          within 2% (the ir check passes), figure s2
                                                     not recorded
-share left to the chip grid, r10's layout           not measured yet
+block drop on a8's layout                           0.15% (1.78 mV)                         s3
+share left to the chip grid, a8's layout            1.85% of the rail                       s3
 =================================================== ======================================= =====
 
-On r2's layout the block left 1.86% of a 2% rail to the chip grid. That figure does not carry over to
-r10's layout, which draws 66.7 mW against 53.3 mW in s1, so until the drop is measured on r10 the chip
-should count on no more than the block's limit of 2%.
+On a8's layout the block drops 0.15% of its rail at 66.2 mW, fed at its TopMetal1 straps, and leaves 1.85%
+of a 2% rail to the chip grid (on r2's layout it was 0.14% and 1.86%).
 
 Clocks and resets
 =================
@@ -101,17 +101,16 @@ Clocks and resets
 =========== ====== ================ ================ =====================================================
 clock       edge   ``func``         ``shift``        insertion delay at the registers
 =========== ====== ================ ================ =====================================================
-``clk``     west   137 MHz, 7.30 ns 25 MHz, 40 ns    3.371 ns mean at slow (2.940 to 3.656), 1.755 ns at
-                                                     fast, placement parasitics after the tree (r10)
-``clk_reg`` south  50 MHz, 20 ns    25 MHz, 40 ns    0.448 ns mean at slow (0.438 to 0.456), 0.200 ns at
-                                                     fast, on p2's placement (c1)
+``clk``     west   137 MHz, 7.30 ns 25 MHz, 40 ns    2.960 ns mean at slow (2.656 to 3.401), 1.392 ns at
+                                                     fast, extracted (``make measure-layout`` in s3)
+``clk_reg`` south  50 MHz, 20 ns    25 MHz, 40 ns    0.421 ns mean at slow (0.417 to 0.424), 0.188 ns at
+                                                     fast, extracted (s3)
 =========== ====== ================ ================ =====================================================
 
 The two clocks need no phase relation. Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns in both
 modes, with 5% OCV, setup at slow_1p08V_125C and hold at fast_1p32V_m40C. The late end of ``clk`` is the
-bank read registers, which are clocked behind their macros on purpose. The insertion delay of the routed
-layout is not recorded. In s2 ``make measure-layout`` measured it and passed its limit of 3.5 ns on the
-mean of ``clk`` at slow, but the run record keeps no figure, and no record reports ``clk_reg`` on r10.
+bank read registers, which are clocked behind their macros on purpose. The figures above are from
+``make measure-layout`` on a8's extracted layout in s3 (limit 3.5 ns on the mean of ``clk`` at slow).
 
 Both resets are asynchronous and active low, and both clocks must run while either is asserted. The chip
 needs no timing relation between a reset and a clock, because the block's constraints bound the reset
@@ -134,8 +133,8 @@ Port budgets
 The budgets are the time taken outside the block, in ``func`` mode, counted from the port's clock at
 the mean arrival of the block's registers (the constraints use the register nearest that mean as the
 reference pin). The chip's clock must therefore reach the front end's, the MAC's and the register
-master's flops in step with the block's registers, which sit about 3.4 ns behind the ``clk`` pin at slow
-in r10. Every minimum delay is 0 ns for hold. Every input is taken to be driven by ``sg13g2_buf_4``, and
+master's flops in step with the block's registers, which sit about 3.0 ns behind the ``clk`` pin at slow
+in a8 (s3). Every minimum delay is 0 ns for hold. Every input is taken to be driven by ``sg13g2_buf_4``, and
 every output to carry 20 fF. The Liberty views leave that driver out, and the chip times its own driver at
 the pins.
 
@@ -151,7 +150,7 @@ every port in ``shift``                                    its clock   40 ns    
 ========================================================== =========== ======== =============== =====
 
 All outputs come straight from registers. Port registers are clocked within 0.5 ns of their clock's
-mean arrival, which run s2 met. ``scan_en`` and ``scan_mode`` are held at 0 in ``func`` at sign-off. The
+mean arrival, which run s3 met (0.319 ns at most). ``scan_en`` and ``scan_mode`` are held at 0 in ``func`` at sign-off. The
 Liberty views do not time them, nor ``reg_wdata[31:16]``, which no register reads.
 
 Scan
@@ -160,7 +159,7 @@ Scan
 Scan is full, with eight chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are
 on ``clk`` and chain 7 on ``clk_reg``, so no chain crosses a clock domain and no lockup latch is needed.
 In run r10 the chains hold 1,044 or 1,045 registers on ``clk`` and 71 on ``clk_reg`` (7,381 in all), and
-``make scan-shift`` shifted through every chain of the final netlist in s2.
+``make scan-shift`` shifted through every chain of a8's final netlist in s3.
 
 =========== ============= =========== =====================================================================
 mode        ``scan_mode`` ``scan_en`` the block
@@ -204,22 +203,23 @@ Hand-off views
 ==============
 
 ``make views`` builds every view of the base from the final database into ``build/flow/views`` and checks
-each one before it takes its final name. The views are not committed. Run s2 built and checked them all
-on r10's layout. No target builds views of the ECO revisions.
+each one before it takes its final name. The views are not committed. Run s3 built and checked them all
+on a8's layout. ``make signoff-revisions`` builds each ECO revision's views the same way, from the
+revision's own final database.
 
 ================== ======================================================== =================================
 target             view                                                     state
 ================== ======================================================== =================================
-``views-gds``      ``ulrx_slice.gds`` (from ``make final``)                 built in s2
-``views-lef``      ``ulrx_slice.lef``, abstract with supply pins on         built in s2
+``views-gds``      ``ulrx_slice.gds`` (from ``make final``)                 built in s3
+``views-lef``      ``ulrx_slice.lef``, abstract with supply pins on         built in s3
                    TopMetal1 and TopMetal2 left free
-``views-lib``      ``ulrx_slice_slow_1p08V_125C.lib``,                      built in s2
+``views-lib``      ``ulrx_slice_slow_1p08V_125C.lib``,                      built in s3
                    ``ulrx_slice_typ_1p20V_25C.lib``,
                    ``ulrx_slice_fast_1p32V_m40C.lib``, ``func`` mode
-``views-netlist``  ``ulrx_slice.v`` and ``ulrx_slice.pg.v``, without fill,  built in s2
+``views-netlist``  ``ulrx_slice.v`` and ``ulrx_slice.pg.v``, without fill,  built in s3
                    tap and end-cap cells
-``views-spef``     ``ulrx_slice_<corner>.spef`` for the same three corners  built in s2
-``views-sdc``      ``ulrx_slice.sdc`` (``func``), ``ulrx_slice_shift.sdc``, built in s2
+``views-spef``     ``ulrx_slice_<corner>.spef`` for the same three corners  built in s3
+``views-sdc``      ``ulrx_slice.sdc`` (``func``), ``ulrx_slice_shift.sdc``, built in s3
                    ``ulrx_slice_final.sdc`` (the flow's own)
 ECO A, ECO B       any view                                                 not built, no layout yet
 ================== ======================================================== =================================
@@ -239,18 +239,18 @@ Each item below stands in the pending list of the sign-off configuration or in t
 ============================================= ===================================================== =====
 item                                          figure                                                run
 ============================================= ===================================================== =====
-setup at slow                                 -0.655 ns on 9 of 16,465 endpoints, TNS -3.12 ns      s2
-hold at fast                                  -0.077 ns, 42 endpoints in ``func`` and 10 in         s2
-                                              ``shift``
-slew and capacitance                          2 and 5 pins over, ``scan_in[6]`` without a buffer    s2
-clock-pin slew at typical                     162.45 ps against 150 on 9 of 7,381 pins              s2
-ECO readiness                                 two checks fail                                       s2
-placed size                                   64,633 cells against the 32,000-cell estimate         s2
-ECO B size                                    284 gates against 150                                 a2
-ECO revisions                                 no layout, no views, no hand-off
-build from a clean checkout in one go         a1 stopped at global route, a2 not yet routed         a2
+setup at slow                                 -0.079 ns on 7 of 16,512 endpoints, TNS -0.221 ns     s3
+hold at fast                                  -0.148 ns, 88 endpoints in ``func`` and 67 in         s3
+                                              ``shift``; -0.080 ns at slow
+slew and capacitance                          1 and 4 pins over, on memory pins and one read        s3
+                                              register
+ECO readiness                                 room near the angle stage, 148 cells against 300      s3
+placed size                                   66,291 cells against the 32,000-cell estimate         s3
+ECO B size                                    284 gates against 150                                 a7
+ECO revisions                                 see the README, section Open
+build from a clean checkout in one go         a7 was clean, a8 went on from its tree                a8
 kit's extra rules and density                 not run
 ============================================= ===================================================== =====
 
-The setup and hold misses wait for the timing ECO stage, whose routing does not converge over
-``u_chan0`` (the design review, finding 27). The views will change once they close.
+The setup and hold misses wait for the timing ECO stage on the routed database (run e2). The views will
+change once they close.
