@@ -281,8 +281,12 @@ global_route -allow_congestion -verbose
 
 # Detailed routing and antennas
 detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)].drc.rpt -verbose 1
+# The diodes need free sites, so the fill comes out for the repair and goes back before the route
 if {[check_antennas]} {
+  remove_fillers
   repair_antennas
+  filler_placement $::env(FILL_CELLS)
+  global_connect
   detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)].drc.rpt -verbose 1
 }
 check_antennas -report_violating_nets
