@@ -45,10 +45,15 @@ resized or moved and 657 nets were routed again. Markers per iteration::
 
   3573 2429 2404 53
 
+The fifth iteration then ran on one worker for over 46 minutes at 40% with 53 markers, the same kind of
+stall as runs a2 to a7 had, and it had not ended when this record was written. Its markers were not read,
+so where the worker was stuck is not known. The 43 cells were moved into the pin-edge rows of crowded
+places, the island between ``u_chan0`` and ``u_chan1`` among them, which may be the cause.
+
 Open
 ====
 
-The second attempt's route had not ended when this record was written, so the stage has no extracted
-result and ``final`` still takes the routed database (``FINAL_FROM = route``). The cells behind the
+The stage has no extracted result on a routed ECO, and ``final`` still takes the routed database
+(``FINAL_FROM = route``). The cells behind the
 memories come from the flow's global-route repair and legalization, which should keep them on the pin
 side in the first place. That change needs a new global route and has not been made.

@@ -40,6 +40,8 @@ a7   c990dff    detail route   --         --        --        --       544   2,6
 a8   70ee1a7    global route   -1.208     -331.3    +0.030    0        --    2,679.84 x 1,678.32 um    Metal5 over u_chan0 and u_chan1 too; a7's tree
 a8   70ee1a7    routed         --         --        --        --       0     2,679.84 x 1,678.32 um    converged in 21 iterations
 s3   9a94eea    sign-off       -0.079     -0.221    -0.148    0        0     2,679.84 x 1,678.32 um    66,291 placed, a8's layout
+e2   9192fe6    ECO estimate   -0.115     -0.513    +0.049    --       --    2,679.84 x 1,678.32 um    a8's layout, 293 delay cells; route not converged
+x1   9a94eea    ECO A layout   --         --        --        --       0     2,679.84 x 1,678.32 um    132 cells added on a8's base; antenna repair stopped
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed
 ==== ========== ============== ========== ========= ========= ======== ===== ========================= =========================
@@ -71,6 +73,8 @@ Records
 - ``a2_a5_clean_runs.rst``: runs a2 to a5 from placement to detailed routing, and the router's stall over
   the estimator's memories.
 - ``eco_b_count.rst``: ECO B's gate count and the three ways of building the ramp.
+- ``e2_eco_stage.rst``: the timing ECO stage on a8's layout, and the cells behind the memories.
+- ``x1_eco_layouts.rst``: the ECO revisions' layouts on a8's base.
 - ``s3_signoff.rst``: ``make signoff`` on a8's routed layout, against s2, with the worst paths.
 - ``a7_a8_macro_obstructions.rst``: Metal4 obstructions over the memories (a7) and Metal5 over the
   estimator's two (a8), the first base to finish detailed routing since r10.
