@@ -45,9 +45,13 @@ resized or moved and 657 nets were routed again. Markers per iteration::
 
   3573 2429 2404 53
 
-The fifth iteration then ran on one worker for over 46 minutes at 40% with 53 markers, the same kind of
-stall as runs a2 to a7 had, and it had not ended when this record was written. Its markers were not read,
-so where the worker was stuck is not known. The 43 cells were moved into the pin-edge rows of crowded
+The fifth iteration then ran on one worker for about an hour at 40% with 53 markers, the same kind of
+stall as runs a2 to a7 had. Its markers were not read, so where the worker was stuck is not known. The
+route went on::
+
+  3573 2429 2404 53 17 16 16 10 10 10 10 6
+
+and had not ended when this record was written. The 43 cells were moved into the pin-edge rows of crowded
 places, the island between ``u_chan0`` and ``u_chan1`` among them, which may be the cause.
 
 Open

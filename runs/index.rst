@@ -41,7 +41,7 @@ a8   70ee1a7    global route   -1.208     -331.3    +0.030    0        --    2,6
 a8   70ee1a7    routed         --         --        --        --       0     2,679.84 x 1,678.32 um    converged in 21 iterations
 s3   9a94eea    sign-off       -0.079     -0.221    -0.148    0        0     2,679.84 x 1,678.32 um    66,291 placed, a8's layout
 e2   9192fe6    ECO estimate   -0.115     -0.513    +0.049    --       --    2,679.84 x 1,678.32 um    a8's layout, 293 delay cells; route not converged
-x1   9a94eea    ECO A layout   --         --        --        --       0     2,679.84 x 1,678.32 um    132 cells added on a8's base; antenna repair stopped
+x1   27d2823    ECO A layout   --         --        --        --       0     2,679.84 x 1,678.32 um    132 cells added on a8's base; DPL-0036 at 9a94eea, second route at 27d2823
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed
 ==== ========== ============== ========== ========= ========= ======== ===== ========================= =========================

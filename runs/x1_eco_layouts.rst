@@ -23,12 +23,24 @@ went from 3,671 markers to 0 in eight iterations. The antenna check then found 2
 The scripts now take the fill out for the repair and put it back before the second route (commit 27d2823),
 and ECO A's layout was started again from the same base.
 
+The second attempt (commit 27d2823, same base) routed the same 240 nets to 0 markers in eight
+iterations, repaired the 20 antenna violations with 32 diodes, and was in its second detailed route when
+this record was written.
+
 ECO B
 =====
 
-ECO B's synthesis followed in the same run. Its count is over the gate limit (284 gates and 16 flops,
+ECO B's layout ran beside it on the same base. Its count is over the gate limit (284 gates and 16 flops,
 ``eco_b_count.rst``), and since commit de7bbea the layout is still built so that the rest of its sign-off
-can be judged.
+can be judged::
+
+  eco: 300 cells created (16 flops), 0 kept cells reused, 41 registers rewired, 190 dead gates removed
+  eco: 12 flops stitched after u_reg_file.idle_limit\[0\]$_DFFE_PN0P_, ahead of u_reg_file.blocks_sent\[6\]$_DFFE_PN0P_
+  eco: 4 flops stitched after u_eq.u_eq_reader.u_angle/angle\[0\]$_DFF_PN0_, ahead of u_eq.u_eq_reader.u_angle/angle\[1\]$_DFF_PN0_
+  eco: 300 cells added, 0 base cells moved, 190 removed (limits 300 added, 663 moved)
+  eco: 449 nets to route
+
+Its route went 3994, 2620, 2648, 113, 37, 19 markers in the first six iterations and was still running.
 
 State
 =====
