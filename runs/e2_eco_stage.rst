@@ -49,7 +49,7 @@ The fifth iteration then ran on one worker for about an hour at 40% with 53 mark
 stall as runs a2 to a7 had. Its markers were not read, so where the worker was stuck is not known. The
 route went on::
 
-  3573 2429 2404 53 17 16 16 10 10 10 10 6
+  3573 2429 2404 53 17 16 16 10 10 10 10 6 6 6 6 6 17 13 13 5 5 4 4 4 21 5 5
 
 and had not ended when this record was written. The 43 cells were moved into the pin-edge rows of crowded
 places, the island between ``u_chan0`` and ``u_chan1`` among them, which may be the cause.
