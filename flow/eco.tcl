@@ -75,42 +75,9 @@ for {set round 1} {$round <= 4} {incr round} {
 repair_design -verbose
 report_corner_slack repaired
 
-# Memory pins from behind the macro
-# The repair's buffers at a memory's input pins were legalized out of the pin-edge keep-out to the nearest
-# free row, which can be behind the macro. The net then has to cross the macro from its pin edge, and the
-# router left such a net on Metal4 through the obstruction over u_chan0 (runs a8 and e2, net28760). A cell
-# on a memory pin's net that sits just behind the macro goes back in front of the pin, below or above the
-# keep-out, and the legalizer takes it from there.
-set halo [ord::microns_to_dbu $::env(ECO_MACRO_HALO)]
-set behind [ord::microns_to_dbu 30.0]
-set row [ord::microns_to_dbu 3.78]
-set brought 0
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  set outline [$macro getBBox]
-  foreach pin [$macro getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set pin_box [$pin getBBox]
-    set pins_below [expr {[$pin_box yMin] + [$pin_box yMax] < [$outline yMin] + [$outline yMax]}]
-    foreach other [$net getITerms] {
-      set inst [$other getInst]
-      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} continue
-      set box [$inst getBBox]
-      set x_center [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {$x_center < [$outline xMin] || $x_center > [$outline xMax]} continue
-      if {$pins_below && [$box yMin] >= [$outline yMax] && [$box yMin] < [$outline yMax] + $behind} {
-        $inst setLocation [$box xMin] [expr {[$outline yMin] - $halo - 2 * $row}]
-      } elseif {!$pins_below && [$box yMax] <= [$outline yMin] && [$box yMax] > [$outline yMin] - $behind} {
-        $inst setLocation [$box xMin] [expr {[$outline yMax] + $halo + $row}]
-      } else {
-        continue
-      }
-      puts "eco: [$inst getName] on [[$pin getMTerm] getName] of [$macro getName] brought in front of the pin"
-      incr brought
-    }
-  }
-}
+# Memory pins from behind the macro (flow/macro_front.tcl)
+source [file join [file dirname [info script]] macro_front.tcl]
+set brought [llength [macro_front_cells $::env(ECO_MACRO_HALO)]]
 puts "eco: $brought cells brought from behind a memory to its pins"
 
 # Legalization

@@ -7,6 +7,7 @@
 # (run r1, -1.65 ns), so slew and capacitance are repaired here, and setup and hold with them. Antenna repair
 # runs after global and after detailed routing.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
