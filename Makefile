@@ -158,7 +158,8 @@ final: $(GDS)
 # The flow from this checkout to GDS, the command in both modes at its three corners, then the project's own
 # checks with their bad inputs, and the hand-off views. Then each ECO revision on the base's final database
 # (mk/eco.mk). Every step runs, and the target fails at the end if any
-# of them failed; the command's pending rows are in signoff/pending.
+# of them failed; the command's pending rows are in signoff/pending. The revisions start as soon as the base's
+# final database exists and run beside the base's sign-off and own checks.
 SIGNOFF_OUT = build/signoff/ulrx_slice
 OWN_CHECKS = scan-shift reset-x measure-layout eco-ready views test-scan-shift test-reset-x test-measure-layout \
   test-eco-ready test-views test-flow-checks
@@ -168,12 +169,14 @@ SIGNOFF_ARGS ?=
 signoff: final
 	mkdir -p build/signoff
 	failed=""; \
+	$(MAKE) --no-print-directory signoff-revisions > build/signoff/revisions.log 2>&1 & revisions=$$!; \
 	signoff run signoff/ulrx_slice.toml -D work=$(FLOW_WORK) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/ulrx_slice.log \
 	  || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 && echo "PASS $$check" || { echo "FAIL $$check"; failed="$$failed $$check"; }; \
 	done; \
-	$(MAKE) --no-print-directory signoff-revisions || failed="$$failed revisions"; \
+	wait $$revisions || failed="$$failed revisions"; \
+	cat build/signoff/revisions.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: the command and every own check ran; see build/signoff/ulrx_slice.log for its verdict"
 

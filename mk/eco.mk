@@ -79,13 +79,23 @@ eco_results = build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/$(1)
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
 # Every revision's layout, sign-off and own checks, after the base's
+# The revisions run side by side, each in its own copy and at its own thread counts (ECO_LAYOUT_THREADS for the
+# layout, 4 for sign-off), since each layout's detailed routing reruns the router's first passes over the die.
 .PHONY: signoff-revisions
 signoff-revisions:
+	mkdir -p build/signoff
+	rm -f $(foreach revision,$(ECO_REVISIONS),build/signoff/$(revision)-revision.status)
+	for revision in $(ECO_REVISIONS); do \
+	  ( ( if $(MAKE) --no-print-directory $$revision-final > build/signoff/$$revision-final.log 2>&1; then \
+	        $(MAKE) --no-print-directory $$revision-signoff; \
+	      else echo "FAIL $$revision layout"; exit 1; fi ) > build/signoff/$$revision-revision.log 2>&1 \
+	    && echo 0 > build/signoff/$$revision-revision.status || echo 1 > build/signoff/$$revision-revision.status ) & \
+	done; \
+	wait; \
 	failed=""; \
 	for revision in $(ECO_REVISIONS); do \
-	  $(MAKE) --no-print-directory $$revision-final > build/signoff/$$revision-final.log 2>&1 \
-	    || { echo "FAIL $$revision layout"; failed="$$failed $$revision"; continue; }; \
-	  $(MAKE) --no-print-directory $$revision-signoff || failed="$$failed $$revision"; \
+	  cat build/signoff/$$revision-revision.log; \
+	  grep -qx 0 build/signoff/$$revision-revision.status || failed="$$failed $$revision"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff-revisions: failed:$$failed"; exit 1; fi
 
