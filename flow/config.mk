@@ -64,7 +64,6 @@ export PLACE_DENSITY = 0.60
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/island_room.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export SCAN_CHAINS = 8
 
@@ -81,7 +80,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_gates.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export CTS_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.03
+# Hold is repaired 0.15 ns above its limit. On run a8's routed database, scan paths between registers read
+# about 0.14 ns less hold slack extracted than on the global-route estimate (u_eq.next_phase_valid's scan input:
+# +0.042 against -0.096 ns), since the extracted tree spreads the registers' clock arrivals more than the
+# estimate does (make correlate). A margin of 0.03 ns left 88 endpoints failing at sign-off (run s3).
+export HOLD_SLACK_MARGIN = 0.15
 # Setup repair without its rebuffering move: in runs r5 to r7 it strung 25 to 35 sg13g2_buf_1 cells in series on
 # one ingress path (about 3 ns, the worst path after the tree). Long nets are still buffered by repair_design.
 export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split

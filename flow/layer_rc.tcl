@@ -2,11 +2,17 @@
 # On run r2's routed database the 16 nets over 20 fF on the worst setup paths extracted at 1.46 times their
 # global-route capacitance at nominal RC and 1.63 times at the slow corner's maximum RC (sign-off scales the
 # extracted capacitance 12% up at slow and 12% down at fast), with 1.15 times the resistance (run e1). Long
-# nets decide the worst paths, so each corner scales the platform's layer values to what those nets extract to.
-# Short nets are then overestimated, which costs some repair but no missed path.
+# nets decide the worst setup paths, so the slow corner scales the platform's layer values to what those nets
+# extract to. Short nets are then overestimated, which costs some repair but no missed setup path.
+#
+# The fast corner is where the flow repairs hold, and there a wire estimated too slow hides a miss. It had the
+# same kind of scale (1.28 times the capacitance), and on run a8's routed database the ingress write data into
+# the banks' A_DIN pins read +0.12 to +0.31 ns of hold slack on that estimate against -0.15 to -0.08 ns
+# extracted (make correlate: the estimate had 0.19 pF on a net that extracted to 0.07 pF). The fast corner
+# takes the platform's values at sign-off's 12% down, with no resistance added.
 set rc_scale {
   slow {1.15 1.63}
-  fast {1.15 1.28}
+  fast {1.0 0.88}
 }
 set layer_rc {
   Metal2 2.53519E-03 1.69121E-04

@@ -125,3 +125,16 @@ test-eco-stage: $(ECO_STAGE_DB)
 	done; \
 	echo "$$(($$(ls tests/cases/eco_stage | wc -l) - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Global-route estimate against extraction on the routed database (outside make signoff): hold at fast and setup
+# at slow, endpoint by endpoint, with the flow's layer settings and wire RC (flow/correlate.tcl)
+CORRELATE_WORK = $(FLOW_WORK)/correlate
+.PHONY: correlate
+correlate: $(ECO_STAGE_WORK)/routed.log flow/correlate.tcl scripts/correlate.py
+	mkdir -p $(CORRELATE_WORK)
+	CORR_DB=$(ROUTED) CORR_SDC=$(RESULTS)/5_route.sdc CORR_OUT=$(CORRELATE_WORK) \
+	  CORR_SLOW_LIBS="$(call ORFS_SETTING,SLOW_LIB_FILES)" CORR_FAST_LIBS="$(call ORFS_SETTING,FAST_LIB_FILES)" \
+	  CORR_SLOW_SPEF=$(ECO_STAGE_WORK)/routed_slow.spef CORR_FAST_SPEF=$(ECO_STAGE_WORK)/routed_fast.spef \
+	  MIN_ROUTING_LAYER=$(call ORFS_SETTING,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call ORFS_SETTING,MAX_ROUTING_LAYER) \
+	  $(ECO_STAGE_OPENROAD) flow/correlate.tcl 2>&1 | tee $(CORRELATE_WORK)/correlate.log
+	python3 scripts/correlate.py $(CORRELATE_WORK) | tee $(CORRELATE_WORK)/summary.txt
