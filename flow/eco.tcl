@@ -61,9 +61,22 @@ for {set round 1} {$round <= 4} {incr round} {
       puts "eco: hold at [get_full_name $pin] left, setup slack [format %.3f $setup]"
       continue
     }
-    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set db_pin [sta::sta_to_db_pin $pin]
+    set box [$db_pin getBBox]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+    # At a memory pin, on the first row in front of the pin-edge keep-out: placed at the pin itself, the cell
+    # was legalized to the nearest free row, behind the macro in run e2 (eco_hold_net_24129418 across u_chan0)
+    set sink [$db_pin getInst]
+    if {[[$sink getMaster] isBlock]} {
+      set outline [$sink getBBox]
+      set offset [expr {$::env(ECO_MACRO_HALO) + 3.78}]
+      if {[$box yMin] + [$box yMax] < [$outline yMin] + [$outline yMax]} {
+        set location [list [lindex $location 0] [expr {double([$outline yMin]) / $dbu - $offset - 3.78}]]
+      } else {
+        set location [list [lindex $location 0] [expr {double([$outline yMax]) / $dbu + $offset}]]
+      }
+    }
     incr hold_count
     insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] -location $location \
       -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
@@ -92,9 +105,21 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+# Cells that the legalizer still took behind a memory go in front once more, with every other cell locked
+set again [macro_front_cells $::env(ECO_MACRO_HALO)]
+if {[llength $again]} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $again} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+}
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
+puts "eco: [llength $again] cells brought in front again after legalization, [macro_front_behind] left behind a memory"
 check_placement -verbose
 
 # Wires of every net on a new, resized or moved cell are taken out here, since global routing in
