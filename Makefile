@@ -54,7 +54,7 @@ picture: place
 STAMPS = $(FLOW_WORK)/stamps
 STAMP_synth = design.json flow/config.mk constraints/ulrx_slice.sdc $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 STAMP_floorplan = flow/outline.mk flow/floorplan.tcl flow/macro_pins.tcl flow/read_registers.tcl flow/ties.tcl flow/tapcell.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/check_layout.tcl
-STAMP_place = flow/pins.tcl flow/place.tcl
+STAMP_place = flow/pins.tcl flow/island_room.tcl flow/place.tcl
 STAMP_cts = flow/clock_gates.tcl flow/cts.tcl
 STAMP_grt = flow/route.mk flow/global_route.tcl flow/global_route_post.tcl flow/macro_front.tcl flow/layer_rc.tcl flow/antenna_diodes.tcl flow/macro_routing.tcl
 .PHONY: FORCE

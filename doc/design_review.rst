@@ -286,3 +286,29 @@ the floorplan check that CI runs on the placed design. A check marked (planned) 
        ``tap_valid`` and ``done`` move with it, so the entry and the solver see the same order (RTL
        change after freeze). The burst pass grows from 597 to 598 cycles.
      - Bench 15 of 15 with the cycle count, mutants; run a2 at global route.
+   * - 29
+     - Hold at the fast corner read +0.030 ns on the flow's global-route estimate and -0.148 ns at sign-off
+       (run s3, 88 endpoints). Endpoint by endpoint, the banks' write data pins read 0.26 to 0.40 ns more
+       slack on the estimate than extracted, because the fast corner's wire estimate had been scaled up
+       for setup (0.19 pF estimated on a net that extracted to 0.07 pF). Scan paths between registers read
+       about 0.14 ns more, because the extracted tree spreads the clock arrivals more than the estimate.
+     - high
+     - The fast corner, where the flow repairs hold, takes the platform's wire RC at sign-off's 12% down,
+       and hold is repaired with a margin of 0.15 ns (commit e6e4263). ``make correlate`` sets the
+       estimate against extraction endpoint by endpoint.
+     - Run a9's correlation on a8's layout; run s4 for the effect at sign-off.
+   * - 30
+     - The estimator's island between ``u_chan1`` and ``u_chan0`` went from 0.61 of its free area at
+       placement to 0.89 after global route (run a8). The legalizer then put hold buffers and antenna
+       diodes of ``u_chan1``'s pins behind the macro, and s3's slew and capacitance misses were those
+       nets.
+     - medium
+     - Five middle rows of the island are kept free during global placement (``flow/island_room.tcl``)
+       and opened after it. After global routing's repairs, ``flow/global_route_post.tcl`` brings every
+       cell of a memory pin net from behind the macro to the rows in front of its keep-out and legalizes
+       it with every other cell locked; the timing ECO stage does the same and places its hold cells at
+       memory pins in front of the keep-out. The free rows cost 0.42 ns of setup on the global-route
+       estimate (run a9), so s4 ran without them: 40 cells stayed behind ``u_chan0`` and ``u_chan1`` and
+       its detailed route stalled on nets across them (124 markers after 11 iterations). Run a9b, with
+       them, left none behind.
+     - Runs a9, a9b (global route) and s4 (detailed route stopped).

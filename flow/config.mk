@@ -64,6 +64,7 @@ export PLACE_DENSITY = 0.60
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/island_room.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export SCAN_CHAINS = 8
 

@@ -225,4 +225,20 @@ foreach {master output} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 
 global_connect
 
+# The island's rows kept free during global placement (flow/island_room.tcl) open again for the resizer, the tree,
+# the repairs and the antenna diodes
+set opened 0
+foreach wrapper {u_chan0 u_chan1} { set chan_box($wrapper) [[$block findInst $wrapper.u_mem] getBBox] }
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage getInstance] eq "NULL" && [$box yMin] > [$chan_box(u_chan1) yMax] && [$box yMax] < [$chan_box(u_chan0) yMin]
+      && [$box xMin] >= [$chan_box(u_chan0) xMin] && [$box xMax] <= [$chan_box(u_chan0) xMax]
+      && [$box yMin] > [$chan_box(u_chan1) yMax] + [ord::microns_to_dbu $::env(MACRO_HALO)]} {
+    odb::dbBlockage_destroy $blockage
+    incr opened
+  }
+}
+if {$opened != 1} { error "island room: $opened blockages found in the island after global placement, not 1" }
+puts "island room: opened after global placement"
+
 source [file join [file dirname [info script]] check_layout.tcl]
