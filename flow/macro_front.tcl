@@ -5,6 +5,19 @@
 # capacitance misses on u_chan1's pins; run e2: a router marker on Metal4 over u_chan0). Such a cell, within
 # 30 um behind the macro and within its width, goes to the first rows in front of the keep-out, and the
 # legalizer takes it from there. Returns the cells moved.
+#
+# Only buffers, inverters, delay cells and antenna diodes move, and none on a clock net. Run s4 also moved
+# registers and the memories' clock delay buffers, and where the rows in front were full the legalizer took
+# them far off: setup on the global-route estimate went from -1.375 to -3.02 ns after the move.
+
+proc macro_front_movable {inst} {
+  if {![regexp {^sg13g2_(buf|inv|dlygate|antennanp)} [[$inst getMaster] getName]]} { return 0 }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+  }
+  return 1
+}
 
 proc macro_front_cells {halo_um} {
   set block [ord::get_db_block]
@@ -23,7 +36,7 @@ proc macro_front_cells {halo_um} {
       foreach other [$net getITerms] {
         set inst [$other getInst]
         if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} continue
-        if {$inst in $moved} continue
+        if {$inst in $moved || ![macro_front_movable $inst]} continue
         set box [$inst getBBox]
         set x_center [expr {([$box xMin] + [$box xMax]) / 2}]
         if {$x_center < [$outline xMin] || $x_center > [$outline xMax]} continue
@@ -42,7 +55,7 @@ proc macro_front_cells {halo_um} {
   return $moved
 }
 
-# Cells on memory pin nets still behind their macro: the count, for the stage's report
+# Movable cells on memory pin nets still behind their macro: the count, for the stage's report
 proc macro_front_behind {} {
   set block [ord::get_db_block]
   set behind [ord::microns_to_dbu 30.0]
@@ -57,7 +70,7 @@ proc macro_front_behind {} {
       set pins_below [expr {[$pin_box yMin] + [$pin_box yMax] < [$outline yMin] + [$outline yMax]}]
       foreach other [$net getITerms] {
         set inst [$other getInst]
-        if {[[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] isBlock] || ![macro_front_movable $inst]} continue
         set box [$inst getBBox]
         set x_center [expr {([$box xMin] + [$box xMax]) / 2}]
         if {$x_center < [$outline xMin] || $x_center > [$outline xMax]} continue
