@@ -85,11 +85,16 @@ hold buffers at global route     67           4            7
 ================================ ============ ============ ============
 
 The island's free rows cost 0.42 ns of setup on the estimate, on the same lane branch-metric endpoints that
-were worst in s3 (``u_eq.u_trellis.g_lane[0].u_lane.bm1[6]``), so commit e6e4263 takes the placement
-blockage out again and keeps the rest. The hold margin of a9b cost 0.08 ns more. Hold repair at global route
+were worst in s3 (``u_eq.u_trellis.g_lane[0].u_lane.bm1[6]``), so commit e6e4263 took the placement
+blockage out again and kept the rest. The hold margin of a9b cost 0.08 ns more. Hold repair at global route
 inserted only 4 and 7 buffers, and a9 ended at -0.044 ns: with setup failing on the scaled estimate almost
 everywhere, the repair finds little room that keeps setup, so the tree stage's repair, on placement
 parasitics, does most of the hold work.
 
-What was not run: a9 stopped after global route. a9b goes on to detailed routing as an experiment beside
-the clean run of e6e4263; its figures, if it ends, are in the run table.
+After global routing's repairs a9b brought 22 memory pin cells from behind a macro and left none there
+(setup on the estimate -1.72 ns after the move). Run s4, without the free rows, left 40 behind and its
+detailed route stalled on their nets (``s4_s5_clean_runs.rst``), so commit bef1e6f keeps the free rows.
+
+Run a9b's detailed route (7 threads) went 23496 3624 2785 108 64 in its first five iterations and then spent
+more than two hours in its fifth, a guides-tiles iteration, on one worker (a8's fifth took 23 minutes).
+Run a10 takes a8's floorplan with three free rows instead of five, to judge the cost at global route.

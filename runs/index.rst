@@ -42,6 +42,12 @@ a8   70ee1a7    routed         --         --        --        --       0     2,6
 s3   9a94eea    sign-off       -0.079     -0.221    -0.148    0        0     2,679.84 x 1,678.32 um    66,291 placed, a8's layout
 e2   9192fe6    ECO estimate   -0.115     -0.513    +0.049    --       --    2,679.84 x 1,678.32 um    a8's layout, 293 delay cells; route not converged
 x1   27d2823    ECO A layout   --         --        --        --       0     2,679.84 x 1,678.32 um    132 cells added on a8's base; DPL-0036 at 9a94eea, second route at 27d2823
+a9   7aeb458    global route   -1.625     -364.8    -0.044    0        --    2,679.84 x 1,678.32 um    island rows free in placement; a8's floorplan
+a9b  7aeb458    global route   -1.706     -393.5    +0.065    0        --    2,679.84 x 1,678.32 um    a9 with hold margin 0.15, fast RC 0.88; 0 cells behind
+a9b  7aeb458    detail route   --         --        --        --       64    2,679.84 x 1,678.32 um    over two hours in the fifth iteration
+s4   e6e4263    global route   -1.375     -347.0    +0.104    0        --    2,679.84 x 1,678.32 um    clean checkout; 40 cells left behind the macros
+s4   e6e4263    detail route   --         --        --        --       124   2,679.84 x 1,678.32 um    stopped in iteration 11
+e3   94bfda4    ECO estimate   -0.115     -0.513    +0.049    --       2-8   2,679.84 x 1,678.32 um    a8's layout, 290 delay cells; route not converged
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed
 ==== ========== ============== ========== ========= ========= ======== ===== ========================= =========================
@@ -76,6 +82,11 @@ Records
 - ``e2_eco_stage.rst``: the timing ECO stage on a8's layout, and the cells behind the memories.
 - ``x1_eco_layouts.rst``: the ECO revisions' layouts on a8's base.
 - ``s3_signoff.rst``: ``make signoff`` on a8's routed layout, against s2, with the worst paths.
+- ``a9_hold_correlation.rst``: hold on the global-route estimate against extraction (``make correlate``),
+  the fast corner's wire estimate and hold margin, and the island's free rows (runs a9, a9b, a10).
+- ``s4_s5_clean_runs.rst``: ``make signoff`` on clean clones of e6e4263 (stopped in detailed route) and
+  b00c380.
+- ``e3_eco_stage.rst``: the timing ECO stage on a8's layout with hold cells placed in front of the memories.
 - ``a7_a8_macro_obstructions.rst``: Metal4 obstructions over the memories (a7) and Metal5 over the
   estimator's two (a8), the first base to finish detailed routing since r10.
 - ``a1_clean_checkout.rst``: ``make signoff`` on a clean checkout stopped at global route, the rotator's
