@@ -97,4 +97,9 @@ detailed route stalled on their nets (``s4_s5_clean_runs.rst``), so commit bef1e
 
 Run a9b's detailed route (7 threads) went 23496 3624 2785 108 64 in its first five iterations and then spent
 more than two hours in its fifth, a guides-tiles iteration, on one worker (a8's fifth took 23 minutes).
-Run a10 takes a8's floorplan with three free rows instead of five, to judge the cost at global route.
+Run a10 took a8's floorplan with three free rows instead of five (commit bef1e6f, with b00c380's narrower
+move) to judge the cost at global route: -1.691 ns after repair (worst ``u_eq.u_soft.odd_low[0]``), -1.76 ns
+after 19 cells were brought in front, none left behind. Three rows cost as much as five on this estimate,
+whose worst path moves between runs by a few tenths of a nanosecond with any change to placement, so five
+rows stay. a9b's detailed route was stopped after more than three hours in its fifth iteration; run s5
+(``s4_s5_clean_runs.rst``) routes the same configuration from a clean checkout.

@@ -33,11 +33,13 @@ one hold cell, two antenna diodes and an address buffer) found no free row in fr
 
 Route of the changed nets, markers per iteration::
 
-  3621 2442 2388 62 20 20 12 10 10 10 10 8 8 8 8 8 12 4 4 4 2 2 2 2 4 4 2 2 2 2 2 2 8 3 3 3 3 3 3 3 6 6 3 3
+  3621 2442 2388 62 20 20 12 10 10 10 10 8 8 8 8 8 12 4 4 4 2 2 2 2 4 4 2 2 2 2 2 2 8 3 3 3 3 3 3 3 6 6 3 3 3
+  3 8 4 4 4 3 2 2 1 3 3
 
 The fifth iteration took about 45 minutes on one worker, as in e2. From the 21st the route stayed between
 2 and 8 markers; after 30 they were two TopMetal1 shorts, each a pair of nets running the whole height of
 ``u_chan1`` (y 700.6 to 769.4 um), ``eco_hold_net_16629343`` against ``net28718`` and ``delaynet_152_clk``
-against ``net27221``: nets of cells left behind the macro, which can cross it only on TopMetal1. The stage
-fails its check on any marker, so ``final`` keeps the routed database. The fix is room in the island
+against ``net27221``: nets of cells left behind the macro, which can cross it only on TopMetal1. The route
+was stopped after 56 iterations at 3 markers; the stage fails its check on any marker, so
+``final`` keeps the routed database. The fix is room in the island
 (review row 30), which the flow's own placement now keeps.

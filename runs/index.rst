@@ -45,6 +45,7 @@ x1   27d2823    ECO A layout   --         --        --        --       0     2,6
 a9   7aeb458    global route   -1.625     -364.8    -0.044    0        --    2,679.84 x 1,678.32 um    island rows free in placement; a8's floorplan
 a9b  7aeb458    global route   -1.706     -393.5    +0.065    0        --    2,679.84 x 1,678.32 um    a9 with hold margin 0.15, fast RC 0.88; 0 cells behind
 a9b  7aeb458    detail route   --         --        --        --       64    2,679.84 x 1,678.32 um    over two hours in the fifth iteration
+a10  bef1e6f    global route   -1.691     --        -0.011    0        --    2,679.84 x 1,678.32 um    three free rows; -1.76 after 19 cells moved, 0 behind
 s4   e6e4263    global route   -1.375     -347.0    +0.104    0        --    2,679.84 x 1,678.32 um    clean checkout; 40 cells left behind the macros
 s4   e6e4263    detail route   --         --        --        --       124   2,679.84 x 1,678.32 um    stopped in iteration 11
 e3   94bfda4    ECO estimate   -0.115     -0.513    +0.049    --       2-8   2,679.84 x 1,678.32 um    a8's layout, 290 delay cells; route not converged
