@@ -101,5 +101,5 @@ Run a10 took a8's floorplan with three free rows instead of five (commit bef1e6f
 move) to judge the cost at global route: -1.691 ns after repair (worst ``u_eq.u_soft.odd_low[0]``), -1.76 ns
 after 19 cells were brought in front, none left behind. Three rows cost as much as five on this estimate,
 whose worst path moves between runs by a few tenths of a nanosecond with any change to placement, so five
-rows stay. a9b's detailed route was stopped after more than three hours in its fifth iteration; run s5
+rows stay. a9b's detailed route had spent more than three hours in its fifth iteration when this was written; run s5
 (``s4_s5_clean_runs.rst``) routes the same configuration from a clean checkout.
