@@ -312,3 +312,15 @@ the floorplan check that CI runs on the placed design. A check marked (planned) 
        its detailed route stalled on nets across them (124 markers after 11 iterations). Run a9b, with
        them, left none behind.
      - Runs a9, a9b (global route) and s4 (detailed route stopped).
+   * - 31
+     - With Metal4 and Metal5 obstructed over ``u_chan0`` and ``u_chan1``, the global router still sends
+       nets across them on TopMetal1 (bank read data to the readers, repair buffer nets, up to 655 x 828
+       um). Their stacks crowd the memories' edges and TopMetal1's tracks: 54 of the 64 markers left after
+       four iterations of a9b's detailed route lie over the two memories, and the first guides-tiles
+       iteration then works on those long nets on one thread for hours (a9b: over three hours; a8: 23
+       minutes).
+     - high
+     - Open. Proposed: TopMetal1 obstructed over the two memories as well, or a lower global-routing
+       capacity over them, so that those nets go round the island; judged at global route by wire length
+       and setup and at detailed route by the fifth iteration's time.
+     - a9b's route repeated to its fourth iteration with a marker report after each (run a9 record).

@@ -103,3 +103,23 @@ after 19 cells were brought in front, none left behind. Three rows cost as much 
 whose worst path moves between runs by a few tenths of a nanosecond with any change to placement, so five
 rows stay. a9b's detailed route had spent more than three hours in its fifth iteration when this was written; run s5
 (``s4_s5_clean_runs.rst``) routes the same configuration from a clean checkout.
+
+Why the fifth routing iteration runs long
+=========================================
+
+Run a9b's detailed route was repeated from its global route at the same 7 threads, stopped after five
+iterations with a marker report after each (it repeated a9b's counts exactly: 23496 3624 2785 108 64). Of
+the 64 markers left for the fifth iteration, 54 lie over ``u_chan1`` (y 700 to 770 um) or ``u_chan0`` (y 905
+to 975 um) within the island's width: 31 TopMetal1 shorts, each two nets on one TopMetal1 track across the
+whole height of a memory (``net27830`` against ``u_store.g_read[1].u_read/net23640`` at x 824 um), and Metal4
+shorts where a net drops into the obstructed outline on a supply column to reach its via (``net2929`` at x
+812.5 um, y 703 to 767 um). The nets are long: the largest guide boxes among them are 655 x 828 um
+(``net29928``), 547 x 706 um and 346 x 1,037 um, mostly bank read data going to the readers and repair
+buffer nets. The first guides-tiles iteration works on such a net's guides as one worker, which is the long
+single-threaded stretch in a8, a9b, e2 and e3.
+
+With Metal4 and Metal5 obstructed over the two memories, a net that the global router sends across them
+has to climb to TopMetal1 outside the outline and come down outside the other edge; the stacks crowd the
+edges and TopMetal1's few tracks. The next step is to keep those nets off the two memories altogether
+(TopMetal1 obstructed over them as well, or a lower global-routing capacity there), judged at global route
+by wire length and setup, and at detailed route by the fifth iteration's time. It was not run.
