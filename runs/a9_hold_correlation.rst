@@ -122,4 +122,9 @@ With Metal4 and Metal5 obstructed over the two memories, a net that the global r
 has to climb to TopMetal1 outside the outline and come down outside the other edge; the stacks crowd the
 edges and TopMetal1's few tracks. The next step is to keep those nets off the two memories altogether
 (TopMetal1 obstructed over them as well, or a lower global-routing capacity there), judged at global route
-by wire length and setup, and at detailed route by the fifth iteration's time. It was not run.
+by wire length and setup, and at detailed route by the fifth iteration's time.
+
+Run a12 took s5's tree through global route with TopMetal1 obstructed over the two memories as well (not
+committed): 0 overflow and 5,993,071 um of wire against s5's 6,048,604 um, setup -1.630 ns after repair
+against -1.706 ns. Its hold repair was still running at -0.127 ns when the session's work ended, so its
+detailed route, and the fifth iteration's time with it, was not run.

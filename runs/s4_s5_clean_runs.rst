@@ -45,6 +45,21 @@ Two faults of the flow came out of it:
 Run s5 (commit b00c380)
 =======================
 
-Started at 06:02 on a clean clone of b00c380 (island rows kept free, the narrower move). Its figures are in
-the run table when it has finished; a run that has not ended by the end of the session is listed there as
-not finished.
+Started at 06:02 on a clean clone of b00c380 (island rows kept free, the narrower move).
+
+============================== ================================================================
+stage                          s5
+============================== ================================================================
+clock tree                     608 hold buffers; setup -0.07 ns and hold +0.15 ns on placement
+                               estimates
+global route                   0 overflow; 6,048,604 um (the same as a9b); after repair setup
+                               -1.706 ns (TNS -393.5 ns) on the scaled estimate, hold +0.065 ns
+memory pin cells               20 brought in front of their macro, none left behind; setup
+                               -1.72 ns and hold -0.01 ns on the estimate after the move
+detailed route (7 threads)     23587 3503 2775 143 81 markers, then the fifth iteration (the
+                               first on guide tiles) reached 90% with 38 markers after 6 minutes
+                               and was still on its last worker an hour later
+============================== ================================================================
+
+The fifth iteration is the long single-worker stretch of review row 31. The run had not finished when
+the session's work ended, so s5 has no sign-off, own checks or revisions.
