@@ -1,6 +1,6 @@
-==========================================
+============================================
 Runs s4 and s5: make signoff on clean clones
-==========================================
+============================================
 
 Both are ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of ``main`` with an empty ``HOME`` and
 ``build/`` linked to a folder under ``/var/cache``.
