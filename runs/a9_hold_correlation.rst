@@ -126,5 +126,7 @@ by wire length and setup, and at detailed route by the fifth iteration's time.
 
 Run a12 took s5's tree through global route with TopMetal1 obstructed over the two memories as well (not
 committed): 0 overflow and 5,993,071 um of wire against s5's 6,048,604 um, setup -1.630 ns after repair
-against -1.706 ns. Its hold repair was still running at -0.127 ns when the session's work ended, so its
-detailed route, and the fifth iteration's time with it, was not run.
+against -1.706 ns, hold +0.105 ns after repair. After 26 memory pin cells were brought in front of their
+macro (none left behind) the estimate read -1.62 ns of setup and -0.22 ns of hold, so the move undoes some
+hold repair where it shortens a delay cell's wire (s5 read -0.01 ns after its move) and the stage should
+repair hold again after it. a12's detailed route, and the fifth iteration's time with it, was not run.
