@@ -11,6 +11,13 @@
 # only at the macro's ends or from TopMetal1, and the detailed router dipped into the outline on Metal4
 # instead (run a7: 208 Metal4 shorts after five iterations, 102 of them with the obstruction). Metal5 over
 # these two is blocked as well, so that the global router takes those nets round the island.
+#
+# TopMetal1 over these two is blocked too. With Metal4 and Metal5 closed, the nets that the global router
+# still sent across them climbed to TopMetal1 at one edge and came down at the other; the detailed router
+# then left TopMetal1 shorts (two nets on one track across a memory's height) and Metal4 shorts at the
+# supply columns, and its first guides-tiles iteration spent hours on those nets on one thread (runs a9b
+# and s5). With TopMetal1 closed as well, run a12's global route had 0 overflow and 5,993,071 um of wire
+# against s5's 6,048,604 um, and -1.630 ns of setup after repair against -1.706 ns.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -28,10 +35,13 @@ if {$obstructed == 0} { error "macro routing: no memory macro found" }
 puts "macro routing: Metal4 obstruction over $obstructed memories"
 
 set metal5 [$tech findLayer Metal5]
+set topmetal1 [$tech findLayer TopMetal1]
+if {$metal5 eq "NULL" || $topmetal1 eq "NULL"} { error "macro routing: no Metal5 or TopMetal1 in the technology" }
 foreach name {u_chan0.u_mem u_chan1.u_mem} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "macro routing: no memory $name" }
   set box [$inst getBBox]
   odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  odb::dbObstruction_create $block $topmetal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
-puts "macro routing: Metal5 obstruction over the estimator's memories"
+puts "macro routing: Metal5 and TopMetal1 obstructions over the estimator's memories"
