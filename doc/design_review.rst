@@ -320,7 +320,11 @@ the floorplan check that CI runs on the placed design. A check marked (planned) 
        iteration then works on those long nets on one thread for hours (a9b: over three hours; a8: 23
        minutes).
      - high
-     - Open. Proposed: TopMetal1 obstructed over the two memories as well, or a lower global-routing
-       capacity over them, so that those nets go round the island; judged at global route by wire length
-       and setup and at detailed route by the fifth iteration's time.
-     - a9b's route repeated to its fourth iteration with a marker report after each (run a9 record).
+     - TopMetal1 is obstructed over the two memories as well (``flow/macro_routing.tcl``, commit
+       6e4537e), so that the global router takes those nets round the island. Run a12 (s5's tree with
+       the obstruction): global route 0 overflow, 5,993,071 um against 6,048,604, setup -1.630 ns after
+       repair against -1.706; detailed route 23523 3325 2720 57 2 2 0 markers in seven iterations (about
+       25 minutes at 7 threads), the fifth iteration no longer long, then three antenna rounds to 0
+       markers and 0 antenna violations, 56 minutes in all.
+     - a9b's route repeated to its fourth iteration with a marker report after each (run a9 record);
+       run a12's detailed route.

@@ -129,4 +129,12 @@ committed): 0 overflow and 5,993,071 um of wire against s5's 6,048,604 um, setup
 against -1.706 ns, hold +0.105 ns after repair. After 26 memory pin cells were brought in front of their
 macro (none left behind) the estimate read -1.62 ns of setup and -0.22 ns of hold, so the move undoes some
 hold repair where it shortens a delay cell's wire (s5 read -0.01 ns after its move) and the stage should
-repair hold again after it. a12's detailed route, and the fifth iteration's time with it, was not run.
+repair hold again after it.
+
+a12's detailed route was then run from that database (``do-5_2_route``, 7 threads). The markers went 23523
+3325 2720 57 2 2 0 over seven iterations in about 25 minutes; the fifth iteration (guides tiles) took
+seconds, against over three hours in a9b. Three rounds of antenna repair followed (25, 2 and 1 violations
+after the router, each with a short reroute), and the stage ended with 0 markers and 0 antenna violations
+after 55 minutes 58 seconds. TopMetal1 over the two memories went into the flow with commit 6e4537e, together
+with a second hold repair after the move (``flow/global_route_post.tcl``; on a12's database it took the hold
+estimate from -0.221 to -0.009 and then -0.000 ns in two rounds).

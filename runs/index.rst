@@ -51,6 +51,7 @@ s4   e6e4263    detail route   --         --        --        --       124   2,6
 s5   b00c380    global route   -1.706     -393.5    +0.065    0        --    2,679.84 x 1,678.32 um    clean checkout; 20 cells moved, 0 behind
 s5   b00c380    detail route   --         --        --        --       81    2,679.84 x 1,678.32 um    over an hour in the fifth iteration; not finished
 a12  f8456fc    global route   -1.630     -375.4    +0.105    0        --    2,679.84 x 1,678.32 um    s5's tree, TopMetal1 obstructed over u_chan0/1 too
+a12  f8456fc    detail route   --         --        --        --       0     2,679.84 x 1,678.32 um    7 iterations in about 25 min, 0 antenna after 3 rounds
 e3   94bfda4    ECO estimate   -0.115     -0.513    +0.049    --       2-8   2,679.84 x 1,678.32 um    a8's layout, 290 delay cells; route not converged
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed
