@@ -124,7 +124,8 @@ $(ROUTED): $(GLOBAL)
 ECO_ENV = PLATFORM_DIR="$(call ORFS_SETTING,PLATFORM_DIR)" FASTROUTE_TCL="$(call ORFS_SETTING,FASTROUTE_TCL)" \
   RCX_RULES="$(call ORFS_SETTING,RCX_RULES)" DONT_USE_CELLS="$(call ORFS_SETTING,DONT_USE_CELLS)" \
   FILL_CELLS="$(call ORFS_SETTING,FILL_CELLS)" MIN_ROUTING_LAYER=$(call ORFS_SETTING,MIN_ROUTING_LAYER) \
-  MAX_ROUTING_LAYER=$(call ORFS_SETTING,MAX_ROUTING_LAYER)
+  MAX_ROUTING_LAYER=$(call ORFS_SETTING,MAX_ROUTING_LAYER) ECO_SDC=constraints/ulrx_slice.sdc \
+  ECO_SLOW_LIBS="$(call ORFS_SETTING,SLOW_LIB_FILES)" ECO_FAST_LIBS="$(call ORFS_SETTING,FAST_LIB_FILES)"
 
 # Timing ECO on the routed database at sign-off's RC: mk/eco_stage.mk
 eco: eco-stage
@@ -132,10 +133,12 @@ eco: eco-stage
 route: $(ROUTED)
 
 # Final database, reports and the GDS
-# From the routed database as it is. FINAL_FROM=eco takes the timing ECO's database (mk/eco_stage.mk) instead,
-# once its routing converges: on run r2's layout it stopped at DRT-1231 and DRT-0206 or stalled at 128 router
-# markers over u_chan0 (run e1).
-FINAL_FROM ?= route
+# From the timing ECO stage's database (mk/eco_stage.mk): repair at sign-off's RC on the extracted layout,
+# then a route of the changed nets. Its route stalled over u_chan0 and u_chan1 until TopMetal1 was closed
+# over them (runs e1 to e3); on run a12's layout it routed 69 nets to 0 markers and took setup from -0.300 to
+# +0.058 ns and hold from -0.067 to +0.033 ns on its extraction, and sign-off passed setup and hold at every
+# corner. FINAL_FROM=route takes the routed database as it is.
+FINAL_FROM ?= eco
 ifeq ($(FINAL_FROM),eco)
 $(FINAL): $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
@@ -162,7 +165,7 @@ final: $(GDS)
 # final database exists and run beside the base's sign-off and own checks.
 SIGNOFF_OUT = build/signoff/ulrx_slice
 OWN_CHECKS = scan-shift reset-x measure-layout eco-ready views test-scan-shift test-reset-x test-measure-layout \
-  test-eco-ready test-views test-flow-checks
+  test-eco-ready test-views test-flow-checks test-eco-stage
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
 

@@ -39,7 +39,10 @@ foreach inst [$block getInsts] {
 
 # Slew, capacitance and setup
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# No buffer removal: in run a12's stage the setup repair removed the buffer of a long routed net into
+# u_store.g_select[1].data[47], and its driver _136572_ then read a 2.555 ns slew at sign-off against 2.507,
+# the only electrical miss left (the net kept its routed length while the estimate of the changed net did not)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 report_corner_slack setup_repaired
 
 # Hold at the sinks

@@ -218,12 +218,11 @@ while {[llength $dead_nets]} {
 puts "eco: [dict size $created] cells created ([llength $eco_flops] flops), [dict size $reused] kept cells reused, [llength $eco_rewired] registers rewired, $removed dead gates removed"
 
 # Scan: the register file's new flops follow the anchor there, the equalizer's follow the angle register
+# (through the base's hold buffers on the scan path, eco/scan.tcl)
+source [file join [file dirname [info script]] .. scan.tcl]
 proc stitch {anchor flops} {
-  set previous [$anchor findITerm Q]
+  lassign [eco_scan_next [$anchor findITerm Q]] previous next_pin
   set chain_net [$previous getNet]
-  set next_pins [lmap pin [$chain_net getITerms] { if {[[$pin getMTerm] getName] eq "SCD"} { set pin } else continue }]
-  if {[llength $next_pins] != 1} { error "eco: [$anchor getName] feeds [llength $next_pins] scan inputs" }
-  set next_pin [lindex $next_pins 0]
   $next_pin disconnect
   foreach inst $flops {
     [$inst findITerm SCD] connect [$previous getNet]
@@ -312,10 +311,14 @@ foreach flop $eco_flops {
   puts "eco: [lindex $flop 0] on [$best getName] ([expr {[$best getITermCount] - 1}] sinks, driver [format %.1f [ord::dbu_to_microns $best_distance]] um away)"
 }
 
-# Legalize the new cells alone: every base cell is locked meanwhile
+# Slew, capacitance, fanout, setup and hold of the new logic, with the base held (eco/repair.tcl)
+source [file join [file dirname [info script]] .. repair.tcl]
+eco_repair $before $touched
+
+# Legalize the new cells and the repair's buffers alone: every base cell is locked meanwhile
 set statuses [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+  if {[dict exists $before [$inst getName]] && [$inst getName] ni $::eco_resized} {
     dict set statuses [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
@@ -339,8 +342,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $added cells added, $moved base cells moved, $removed removed (limits 300 added, [expr {$base_cells / 100}] moved)"
 
-# Nets to route again: every net of a new cell, every reconnected pin's old and new net, and the restitched chains
-dict for {name inst} $created {
+# Nets to route again: every net of a new cell (the repair's included) or of a resized base cell, every reconnected pin's old and new net, and the restitched chains
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getName] ni $::eco_resized} continue
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
