@@ -38,10 +38,14 @@ foreach inst [$block getInsts] {
 }
 
 # Slew, capacitance and setup
-repair_design -verbose
-# No buffer removal: in run a12's stage the setup repair removed the buffer of a long routed net into
-# u_store.g_select[1].data[47], and its driver _136572_ then read a 2.555 ns slew at sign-off against 2.507,
-# the only electrical miss left (the net kept its routed length while the estimate of the changed net did not)
+# Slew and capacitance with the flow's 20% margins (CAP_MARGIN, SLEW_MARGIN): without them, run a12's stage
+# left _136572_ (sg13g2_nand3_1 on 191 fF into u_store.g_select[1].data[47]) at 2.555 ns against 2.507, and
+# run s6's routed layout read it at 2.595 ns and two buffers at 639 and 617 fF against 600, all within a few
+# percent of the limit that the repair had worked to.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+# No buffer removal: in run a12's stage, removing one buffer on the path into u_store.g_select[1].data[47]
+# took that endpoint from -0.120 to -2.354 ns on the estimate of the changed nets, and seven resizes then
+# brought it back only to -0.843 ns.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 report_corner_slack setup_repaired
 
@@ -88,7 +92,7 @@ for {set round 1} {$round <= 4} {incr round} {
   puts "eco: hold round $round, [llength $failing] endpoints, $inserted delay cells"
   if {!$inserted} break
 }
-repair_design -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 report_corner_slack repaired
 
 # Memory pins from behind the macro (flow/macro_front.tcl)
