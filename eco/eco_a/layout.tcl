@@ -188,6 +188,9 @@ dict for {name inst} $created {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+# Gates then go to the registers that they feed (eco/place.tcl)
+source [file join [file dirname [info script]] .. place.tcl]
+eco_place_at_sinks $created
 
 # Clock: each new flop joins the nearest leaf of the accumulate enable's tree with fewer than eight sinks
 set anchor_clock [[[inst_of $anchor_name] findITerm CLK] getNet]
