@@ -101,6 +101,19 @@ set brought [llength [macro_front_cells $::env(ECO_MACRO_HALO)]]
 puts "eco: $brought cells brought from behind a memory to its pins"
 
 # Legalization
+# A resized register that flow/read_registers.tcl fixed at a memory's data pins (FIRM) is legalized as well:
+# run s7's stage resized u_store.g_read[8].u_read/data[45] over an antenna diode, and the legalizer, which
+# leaves FIRM cells where they are, stopped on the overlap (DPL-0033). It is FIRM again afterwards.
+set refirm {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    lappend refirm $inst
+  }
+}
+puts "eco: [llength $refirm] resized fixed registers legalized"
 # Cells that the repair left alone are locked, so that only new and resized cells move.
 set unchanged {}
 foreach inst [$block getInsts] {
@@ -125,6 +138,9 @@ if {[llength $again]} {
 }
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
+}
+foreach inst $refirm {
+  $inst setPlacementStatus FIRM
 }
 puts "eco: [llength $again] cells brought in front again after legalization, [macro_front_behind] left behind a memory"
 check_placement -verbose
