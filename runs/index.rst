@@ -52,6 +52,9 @@ s5   b00c380    global route   -1.706     -393.5    +0.065    0        --    2,6
 s5   b00c380    detail route   --         --        --        --       81    2,679.84 x 1,678.32 um    over an hour in the fifth iteration; not finished
 a12  f8456fc    global route   -1.630     -375.4    +0.105    0        --    2,679.84 x 1,678.32 um    s5's tree, TopMetal1 obstructed over u_chan0/1 too
 a12  f8456fc    detail route   --         --        --        --       0     2,679.84 x 1,678.32 um    7 iterations in about 25 min, 0 antenna after 3 rounds
+s6   6e4537e    detail route   --         --        --        --       0     2,679.84 x 1,678.32 um    clean checkout; 7 iterations, 4 antenna rounds, 60 min
+s6   6e4537e    sign-off       +0.041     0         -0.067    0        0     2,679.84 x 1,678.32 um    final from route; 3 slew, 2 capacitance pins
+s7   72826a5    sign-off       +0.013     0         +0.034    0        0     2,679.84 x 1,678.32 um    s6's route through the ECO stage; 2 slew pins only
 e3   94bfda4    ECO estimate   -0.115     -0.513    +0.049    --       2-8   2,679.84 x 1,678.32 um    a8's layout, 290 delay cells; route not converged
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed
@@ -91,6 +94,8 @@ Records
   the fast corner's wire estimate and hold margin, and the island's free rows (runs a9, a9b, a10).
 - ``s4_s5_clean_runs.rst``: ``make signoff`` on clean clones of e6e4263 (stopped in detailed route) and
   b00c380.
+- ``s6_s7_signoff.rst``: ``make signoff`` on a clean clone of 6e4537e (s6), and s6's routed database
+  through the timing ECO stage, sign-off and both revisions (s7).
 - ``e3_eco_stage.rst``: the timing ECO stage on a8's layout with hold cells placed in front of the memories.
 - ``a7_a8_macro_obstructions.rst``: Metal4 obstructions over the memories (a7) and Metal5 over the
   estimator's two (a8), the first base to finish detailed routing since r10.
