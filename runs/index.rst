@@ -104,6 +104,8 @@ Records
 
 ``p2_placed.png`` is the placed layout of p2 (3 um a pixel): macros in olive, standard cells in grey, pins
 on the west (samples), east (decoded blocks) and south (register port and scan) edges.
+``s7_routed.png`` is s7's final layout (3 um a pixel, drawn by ``flow/picture.tcl``: macros in olive, standard
+cells and fill in grey, pins in green and red); ``doc/images/routed_small.png`` is the same picture.
 ``a8_routed.png`` is a8's final layout (3 um a pixel, routing drawn).
 ``r10_routed.png`` is r10's final layout (3 um a pixel, routing drawn). ``r2_routed.png`` is r2's final layout (3 um a pixel) with its routing drawn
 in the viewer's layer colors.
