@@ -17,6 +17,8 @@
 # eco_repair before touched: before is the census of base cells (name to location), touched the base nets
 # that the revision rewired (name to net). Returns nothing; prints the cells that the repair added.
 
+set ::eco_repair_dir [file dirname [file normalize [info script]]]
+
 proc eco_repair {before touched} {
   set block [ord::get_db_block]
   foreach var {ECO_SLOW_LIBS ECO_FAST_LIBS ECO_SDC PLATFORM_DIR DONT_USE_CELLS} {
@@ -85,6 +87,12 @@ proc eco_repair {before touched} {
 
   foreach inst [$block getInsts] { if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 } }
   foreach net [$block getNets] { if {[$net isDoNotTouch]} { $net setDoNotTouch 0 } }
+  # Drivers on the free nets that the repair left over a slew, capacitance or fanout limit (the kit's 8) get
+  # buffers (flow/limit_buffers.tcl): run s7's ECO A kept eco_a180325/Y at fanout 20
+  source [file join $::eco_repair_dir .. flow limit_buffers.tcl]
+  set limit_count [limit_buffers sg13g2_buf_2 8 sg13g2_antenna* eco_limit {electrical fanout} $free]
+  puts "eco repair: $limit_count buffers at drivers left over a limit"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
   puts "eco repair: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the repair"
   set ::eco_resized {}
   dict for {name master} $open_cells {

@@ -95,52 +95,12 @@ for {set round 1} {$round <= 4} {incr round} {
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 report_corner_slack repaired_design
 
-# Drivers that repair_design leaves over a slew or capacitance limit
-# In runs a12 and s7 both repair_design calls found _136572_ (sg13g2_nand3_1, the kit's only nand3, on 191 fF
-# of routed wire into u_store.g_select[1].data[47]) and left it at 2.611 ns against 2.507 at slow. Each such
-# driver gets a buffer at its own output that takes over every load, so that the gate drives a few
-# micrometers and the buffer drives the routed wire. A pin that the report lists and that can't be parsed,
-# or a driver that can't be found, stops the stage.
-proc eco_limit_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -max_count 10000 -no_line_splits
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {![string match "*VIOLATED*" $line]} continue
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      error "eco: unparsed limit line: $line"
-    }
-    lappend pins $pin
-  }
-  return [lsort -unique $pins]
-}
-set limit_buffers 0
-for {set round 1} {$round <= 2} {incr round} {
-  set drivers [dict create]
-  foreach name [eco_limit_violators] {
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} { error "eco: pin $name of the limit report not found" }
-    set net [get_nets -of_objects $pin]
-    set driver {}
-    foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      lappend driver $candidate
-    }
-    if {[llength $driver] != 1} { error "eco: net [get_full_name $net] of $name has [llength $driver] drivers" }
-    dict set drivers [get_full_name [lindex $driver 0]] $net
-  }
-  if {![dict size $drivers]} break
-  dict for {driver net} $drivers {
-    set box [[sta::sta_to_db_pin [get_pins $driver]] getBBox]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    incr limit_buffers
-    insert_buffer -buffer_cell $::env(ECO_LIMIT_CELL) -net [get_full_name $net] \
-      -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
-      -buffer_name eco_limit_$limit_buffers -net_name eco_limit_net_$limit_buffers
-    puts "eco: limit round $round, $driver: $::env(ECO_LIMIT_CELL) eco_limit_$limit_buffers takes its loads"
-  }
-}
-puts "eco: $limit_buffers buffers at drivers left over a slew or capacitance limit"
+# Drivers that repair_design leaves over a slew or capacitance limit get a buffer at their output
+# (flow/limit_buffers.tcl). Fanout is left to the flow's repair here: the timing report counts antenna
+# diodes as fanout, and sign-off does not.
+source [file join [file dirname [info script]] limit_buffers.tcl]
+set limit_count [limit_buffers $::env(ECO_LIMIT_CELL) 8 sg13g2_antenna* eco_limit {electrical}]
+puts "eco: $limit_count buffers at drivers left over a slew or capacitance limit"
 report_corner_slack repaired
 
 # Memory pins from behind the macro (flow/macro_front.tcl)

@@ -41,7 +41,7 @@ $(ECO_STAGE_WORK)/routed.log: $(ROUTED) flow/extract.tcl flow/eco_slack.tcl
 	$(call eco_stage_extract,$(ROUTED),routed)
 
 # Repair: slew and capacitance, setup at slow, hold at fast
-$(ECO_STAGE_WORK)/repaired.odb: $(ECO_STAGE_WORK)/routed.log flow/eco.tcl flow/eco_slack.tcl flow/macro_front.tcl
+$(ECO_STAGE_WORK)/repaired.odb: $(ECO_STAGE_WORK)/routed.log flow/eco.tcl flow/eco_slack.tcl flow/macro_front.tcl flow/limit_buffers.tcl
 	ECO_INPUT=$(ROUTED) ECO_REPAIRED=$@.new ECO_SDC=constraints/ulrx_slice.sdc \
 	  ECO_SLOW_SPEF=$(ECO_STAGE_WORK)/routed_slow.spef ECO_FAST_SPEF=$(ECO_STAGE_WORK)/routed_fast.spef \
 	  ECO_SLOW_LIBS="$(call ORFS_SETTING,SLOW_LIB_FILES)" ECO_FAST_LIBS="$(call ORFS_SETTING,FAST_LIB_FILES)" \
