@@ -105,14 +105,20 @@ foreach flop $eco_flops {
 set touched [dict create]
 set dead_nets {}
 set old_nets {}
+# A rewired clock gate's copies for its leaf clusters are rewired too (eco/copies.tcl)
+source [file join [file dirname [info script]] .. copies.tcl]
 foreach change $eco_rewired {
-  lassign $change name data
-  set pin [[inst_of $name] findITerm D]
-  lappend dead_nets [[$pin getNet] getName]
-  lappend old_nets [[$pin getNet] getName]
-  $pin disconnect
-  $pin connect [source_net $data]
-  dict set touched [[$pin getNet] getName] [$pin getNet]
+  lassign $change name data pin_name
+  foreach inst [eco_with_copies [inst_of $name]] {
+    if {$pin_name eq ""} { set pin_name [expr {[$inst findITerm GATE] ne "NULL" ? "GATE" : "D"}] }
+    set pin [$inst findITerm $pin_name]
+    if {[$inst getName] ne [[inst_of $name] getName]} { puts "eco: copy [$inst getName] of $name rewired as well" }
+    lappend dead_nets [[$pin getNet] getName]
+    lappend old_nets [[$pin getNet] getName]
+    $pin disconnect
+    $pin connect [source_net $data]
+    dict set touched [[$pin getNet] getName] [$pin getNet]
+  }
 }
 set removed 0
 # Nets go by name here, because one net can be queued twice and a destroyed net's handle is stale

@@ -177,18 +177,22 @@ foreach flop $eco_flops {
 }
 
 # Changed registers take their new next state: a flop on D, a clock gate on its enable
+# (a clock gate with its copies for the leaf clusters, eco/copies.tcl)
+source [file join [file dirname [info script]] .. copies.tcl]
 foreach change $eco_rewired {
   lassign $change name data pin_name
-  set inst [inst_of $name]
-  if {$pin_name eq ""} { set pin_name [expr {[$inst findITerm GATE] ne "NULL" ? "GATE" : "D"}] }
-  set pin [$inst findITerm $pin_name]
   set net [source_net $data]
-  if {[$pin getNet] eq $net} continue
-  lappend dead_nets [[$pin getNet] getName]
-  lappend old_nets [[$pin getNet] getName]
-  $pin disconnect
-  $pin connect $net
-  dict set touched [$net getName] $net
+  foreach inst [eco_with_copies [inst_of $name]] {
+    if {$pin_name eq ""} { set pin_name [expr {[$inst findITerm GATE] ne "NULL" ? "GATE" : "D"}] }
+    set pin [$inst findITerm $pin_name]
+    if {[$pin getNet] eq $net} continue
+    if {[$inst getName] ne [[inst_of $name] getName]} { puts "eco: copy [$inst getName] of $name rewired as well" }
+    lappend dead_nets [[$pin getNet] getName]
+    lappend old_nets [[$pin getNet] getName]
+    $pin disconnect
+    $pin connect $net
+    dict set touched [$net getName] $net
+  }
 }
 
 # Old cones lose what no longer drives anything. Nets go by name, because one net can be queued twice and a
