@@ -7,11 +7,12 @@
 # commit 094040f): long wires from the register bridge and the combiner driven by cells of the smallest size.
 #
 # Here every base net that the revision does not touch, and every base cell on none of the touched nets, is
-# set do-not-touch, the wires are
-# estimated from placement at the timing ECO stage's scaled RC (pessimistic for setup at slow, at sign-off's
-# RC for hold at fast), and the resizer then repairs slew, capacitance and fanout, setup and hold on what is
-# left free: the new cells and their nets, the base nets that gained a load, and the base cells on them. The
-# base's own paths keep the base's figures. The new buffers and delay cells count as added cells (limit
+# set do-not-touch. The base's nets read the timing ECO stage's extracted SPEFs at sign-off's RC corners, and
+# the new nets are estimated from placement at the stage's scaled RC (pessimistic for setup at slow, at
+# sign-off's RC for hold at fast). The resizer then repairs slew, capacitance and fanout, setup and hold on
+# what is left free: the new cells and their nets, the base nets that gained a load, and the base cells on
+# them; drivers that it leaves over a limit get buffers by name (flow/limit_buffers.tcl). The base's own
+# paths keep the base's figures. The new buffers and delay cells count as added cells (limit
 # 300); they and any base cell that the repair resized (::eco_resized) are legalized with the new cells.
 #
 # eco_repair before touched: before is the census of base cells (name to location), touched the base nets
@@ -70,14 +71,22 @@ proc eco_repair {before touched} {
   puts "eco repair: $held_cells base cells and $held_nets nets held, [expr {[dict size $free]}] nets free"
 
   estimate_parasitics -placement
+  # The base's nets then take the base's extracted parasitics at sign-off's RC corners (the timing ECO stage's
+  # SPEFs of the same database), and only the revision's new nets keep the estimate. On placement estimates at
+  # the scaled RC, run s7's base read 8,403 endpoints below zero (worst -2.871 ns in the store select), the
+  # setup repair took only that held base path, and ECO B's angle adder stayed at -2.289 ns at sign-off.
+  foreach {corner var} {slow ECO_BASE_SLOW_SPEF fast ECO_BASE_FAST_SPEF} {
+    if {![info exists ::env($var)] || ![file exists $::env($var)]} { error "eco repair: no base SPEF in $var" }
+    read_spef -corner $corner $::env($var)
+  }
   set cells_before [llength [$block getInsts]]
   report_worst_slack -max
   report_worst_slack -min
   repair_design -verbose
   report_checks -path_delay max -fields {slew cap fanout} -digits 3
-  # Only the worst endpoint, without buffer removal, cloning or pin swaps: those moves connected a pin to a
-  # held net (ODB-0373), and the base's own paths on this estimate are thousands of endpoints
-  repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 100 -skip_buffer_removal -skip_gate_cloning \
+  # Every violating endpoint, which on the base's extracted parasitics are the revision's, without buffer
+  # removal, cloning or pin swaps: those moves connected a pin to a held net (ODB-0373)
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 100 -skip_buffer_removal -skip_gate_cloning \
     -skip_pin_swap -skip_last_gasp -verbose
   repair_timing -hold -hold_margin 0.05 -max_passes 100 -skip_buffer_removal -verbose
   report_checks -path_delay max -fields {slew cap fanout} -digits 3

@@ -43,6 +43,7 @@ $(1)-layout: $(1)-synth
 	  --eco build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/base/1_2_yosys.v \
 	  --layout-tcl build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/$(1)/cones.tcl
 	$$(ECO_ENV) ECO_BASE_DB=$$(ECO_BASE_DB) \
+	  ECO_BASE_SLOW_SPEF=$$(ECO_BASE_WORK)/eco_stage/eco_slow.spef ECO_BASE_FAST_SPEF=$$(ECO_BASE_WORK)/eco_stage/eco_fast.spef \
 	  ECO_CONES=build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/$(1)/cones.tcl \
 	  ECO_OUTPUT=build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/$(1)/6_1_fill.odb \
 	  openroad -no_init -no_splash -threads $$(ECO_LAYOUT_THREADS) -exit eco/$(1)/layout.tcl \
