@@ -385,8 +385,9 @@ global_route -allow_congestion -verbose
 
 # Detailed routing and antennas
 detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)].drc.rpt -verbose 1
-# The diodes need free sites, so the fill comes out for the repair and goes back before the route
-if {[check_antennas]} {
+# The diodes need free sites, so the fill comes out for the repair and goes back before the route. Up to three
+# rounds, as in the base's route: in run t9 ECO A's one round left 1 of 6 nets over the antenna ratio.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas
   filler_placement $::env(FILL_CELLS)
