@@ -72,12 +72,25 @@ proc eco_repair {before touched} {
 
   estimate_parasitics -placement
   # The base's nets then take the base's extracted parasitics at sign-off's RC corners (the timing ECO stage's
-  # SPEFs of the same database), and only the revision's new nets keep the estimate. On placement estimates at
-  # the scaled RC, run s7's base read 8,403 endpoints below zero (worst -2.871 ns in the store select), the
-  # setup repair took only that held base path, and ECO B's angle adder stayed at -2.289 ns at sign-off.
+  # SPEFs of the same database), and only the free nets keep the estimate: they are left out of the SPEFs
+  # (flow/spef_drop_nets.py), since a rewired net's extracted wire lacks its new loads. On placement
+  # estimates at the scaled RC, run s7's base read 8,403 endpoints below zero (worst -2.871 ns in the store
+  # select), the setup repair took only that held base path, and ECO B's angle adder stayed at -2.289 ns at
+  # sign-off. With every base net on the SPEF, rewired ones included, run t9's ECO B read +0.013 ns here and
+  # -0.628 ns at sign-off.
+  set work [file dirname $::env(ECO_OUTPUT)]
+  set names [open [file join $work free_nets.txt] w]
+  dict for {name net} $free { puts $names $name }
+  close $names
   foreach {corner var} {slow ECO_BASE_SLOW_SPEF fast ECO_BASE_FAST_SPEF} {
     if {![info exists ::env($var)] || ![file exists $::env($var)]} { error "eco repair: no base SPEF in $var" }
-    read_spef -corner $corner $::env($var)
+    set filtered [file join $work base_$corner.spef]
+    if {[catch {exec python3 [file join $::eco_repair_dir .. flow spef_drop_nets.py] $::env($var) $filtered \
+                  [file join $work free_nets.txt]} message]} {
+      error "eco repair: $message"
+    }
+    puts "eco repair: $message"
+    read_spef -corner $corner $filtered
   }
   set cells_before [llength [$block getInsts]]
   report_worst_slack -max
