@@ -57,12 +57,20 @@ $(1)-final: $(1)-layout
 	$$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$(CURDIR)/build/$(1)/src/flow/config.mk \
 	  WORK_HOME=$$(CURDIR)/build/$(1)/src/build/$(1)/flow FLOW_VARIANT=$(1) do-6_report do-gds
 
-# Sign-off of the revision with its own configuration, then the project's own checks on its database
+# Sign-off of the revision with its own configuration, then the project's own checks on its database. With
+# SIGNOFF_ARGS=--record the command renews the revision's rows in the copy's runs/signoff.csv, and they
+# replace the revision's rows in this checkout's file, to be committed with it.
 $(1)-signoff:
 	mkdir -p build/signoff
 	failed=""; \
-	(cd build/$(1)/src && signoff run signoff/ulrx_slice-$(1).toml -D base=$$(abspath $$(ECO_BASE_WORK)) -j 4 --out $$(CURDIR)/build/signoff/ulrx_slice-$(1)) 2>&1 \
+	(cd build/$(1)/src && signoff run signoff/ulrx_slice-$(1).toml -D base=$$(abspath $$(ECO_BASE_WORK)) -j 4 $$(SIGNOFF_ARGS) --out $$(CURDIR)/build/signoff/ulrx_slice-$(1)) 2>&1 \
 	  | tee build/signoff/ulrx_slice-$(1).log || failed="$$$$failed signoff"; \
+	case " $$(SIGNOFF_ARGS) " in *" --record "*) \
+	  if grep -q '^ulrx_slice-$(1),' build/$(1)/src/runs/signoff.csv; then \
+	    { grep -v '^ulrx_slice-$(1),' runs/signoff.csv; grep '^ulrx_slice-$(1),' build/$(1)/src/runs/signoff.csv; } > runs/signoff.csv.new \
+	      && mv runs/signoff.csv.new runs/signoff.csv && echo "$(1): its rows of runs/signoff.csv renewed"; \
+	  else echo "FAIL $(1) record: the copy's runs/signoff.csv has no row for ulrx_slice-$(1)"; failed="$$$$failed record"; fi ;; \
+	esac; \
 	for check in scan-shift measure-layout views; do \
 	  $$(MAKE) --no-print-directory $$$$check SCAN_NETLIST=$$(call eco_results,$(1))/6_final.v SCAN_DB=$$(call eco_results,$(1))/6_final.odb \
 	    SCAN_WORK=build/$(1)/scan_shift MEASURE_DB=$$(call eco_results,$(1))/6_final.odb MEASURE_WORK=build/$(1)/measure \
