@@ -55,6 +55,12 @@ a12  f8456fc    detail route   --         --        --        --       0     2,6
 s6   6e4537e    detail route   --         --        --        --       0     2,679.84 x 1,678.32 um    clean checkout; 7 iterations, 4 antenna rounds, 60 min
 s6   6e4537e    sign-off       +0.041     0         -0.067    0        0     2,679.84 x 1,678.32 um    final from route; 3 slew, 2 capacitance pins
 s7   72826a5    sign-off       +0.013     0         +0.034    0        0     2,679.84 x 1,678.32 um    s6's route through the ECO stage; 2 slew pins only
+t8   80c6d85    ECO extracted  +0.013     0         +0.034    --       0     2,679.84 x 1,678.32 um    s7's route; buffer at _136572_/Y, 0 slew pins
+t9   9f354a8    ECO A sign-off --         --        --        0        0     2,679.84 x 1,678.32 um    148 cells added; fails electrical (base pin)
+t9   4f81c15    ECO B sign-off -0.628     --        --        0        0     2,679.84 x 1,678.32 um    359 cells added; equiv passes
+t10  d9d855f    ECO B layout   +0.013     --        --        --       --    2,679.84 x 1,678.32 um    estimate; final lost with the machine
+s8   80c6d85    global route   -1.630     -375.4    +0.005    0        --    2,679.84 x 1,678.32 um    clean checkout; 0 cells behind
+s8   80c6d85    routed         -0.292     --        -0.040    0        0     2,679.84 x 1,678.32 um    ECO stage route lost with the machine
 e3   94bfda4    ECO estimate   -0.115     -0.513    +0.049    --       2-8   2,679.84 x 1,678.32 um    a8's layout, 290 delay cells; route not converged
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed
@@ -99,6 +105,9 @@ Records
 - ``e3_eco_stage.rst``: the timing ECO stage on a8's layout with hold cells placed in front of the memories.
 - ``a7_a8_macro_obstructions.rst``: Metal4 obstructions over the memories (a7) and Metal5 over the
   estimator's two (a8), the first base to finish detailed routing since r10.
+- ``t8_t10_eco_scripts.rst``: the ECO stage's buffers at the drivers that repair leaves (t8), and both
+  revisions on s7's base with the gate copies rewired and the base's SPEFs read (t9, t10).
+- ``s8_clean_run.rst``: ``make signoff`` on a clean clone of 80c6d85, to the ECO stage's route.
 - ``a1_clean_checkout.rst``: ``make signoff`` on a clean checkout stopped at global route, the rotator's
   path into the entry registers, and the fixes of runs a2 and a3.
 
