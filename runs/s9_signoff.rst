@@ -1,0 +1,103 @@
+============================================================================
+Run s9: make signoff on a clean checkout of f6a239d, with the ECO stage
+============================================================================
+
+Run s9 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit f6a239d, with ``build/``
+linked to a new folder under ``/var/cache``, at 4 threads for the flow (``NUM_CORES``) and 7 for detailed
+routing. It is the first clean run that takes the routed database through the timing ECO stage into
+``final`` (``FINAL_FROM=eco``). Nothing was copied into its build folder and nothing was pulled during it.
+It started at 18:14 and the base's sign-off ended at 22:25.
+
+Stages
+======
+
+Times are the stage logs' elapsed times.
+
+=================== ============ ======================================================================
+stage               time         figures
+=================== ============ ======================================================================
+synthesis           55 s
+floorplan           about 55 s
+global placement    4 min 15 s   (3_1 and 3_3)
+resize, detailed    3 min 4 s
+placement
+clock tree          7 min 34 s   ``flow/report_cts.tcl`` on its database: clock-pin slew 0.090 ns at
+                                 typical on placement estimates, 3 gated groups over the report's own
+                                 limit (see Open)
+global route        1 h 13 min   setup -1.62 ns on the scaled estimate after repair; 26 memory pin
+                    40 s         cells brought in front of the keep-out; hold -0.221 ns, then one hold
+                                 repair round (96 endpoints) to +0.005 ns; 0 cells left behind a macro
+detailed route      44 min 31 s  markers 23233 3364 2815 49 3 0; antenna rounds of 34 and 2
+                                 violations, each routed to 0 markers; 4,754,106 um
+ECO stage           62 min       on the routed database, extracted at sign-off's RC: setup -0.292 ns
+                                 at slow (max RC), hold -0.040 ns at fast (min RC), 2 slew and 3
+                                 capacitance pins. Hold in two rounds (26 and 1 delay cells), then
+                                 buffers at ``_136572_/Y`` and ``hold27854/X``, which repair_design had
+                                 left over the slew limit. 102 cells new, resized or moved; 183 nets
+                                 routed again (3712 ... 0 markers, antenna rounds of 3 and 1 to 0).
+                                 Extracted after the stage: setup +0.124 ns, hold +0.046 ns, 0 slew and
+                                 0 capacitance pins; ``eco check: clean``
+final, GDS          about 6 min
+sign-off            44 min       with the revisions' layouts running beside it
+=================== ============ ======================================================================
+
+Global and detailed routing repeated run s8's figures exactly (s8 ran the same flow files at 80c6d85).
+
+Sign-off of the base
+====================
+
+``signoff run signoff/ulrx_slice.toml``, both modes, three corners: **SIGNOFF FAIL**, 28 checks passed,
+one failed, N/A frozen, rebuilt, levels, faults and record (16 figures written to ``runs/signoff.csv``).
+
+The one failed item is ``electrical``'s ``pending/*``: "nothing fails under the pending row
+ulrx_slice:electrical:*: remove the row". Every electrical item itself passed. The row named the slew
+pin of s7, which the ECO stage's driver buffers took away; the pending list was not brought up to date
+before the run. The row is removed in dc22c32, and ``signoff run`` was run again on s9's build at that
+commit (below).
+
+Figures of s9's sign-off (``build/signoff/ulrx_slice/report.json`` of the run):
+
+======================== ===========================================================================
+check                    figure
+======================== ===========================================================================
+setup                    +0.124 ns at slow in ``func`` (``u_eq.u_trellis.reference_q[15]`` into
+                         ``g_lane[0].u_lane.bm1[6]``); +1.004 ns at typ, +1.402 ns at fast
+hold                     +0.046 ns at fast in ``func`` (``u_ingress.wr_data[2]`` into
+                         ``u_bank3.u_mem/A_DIN[2]``); +0.052 ns at fast in ``shift``
+recovery, removal        +2.736 ns and +0.242 ns worst
+slew, capacitance,       0 pins over at every corner in both modes; worst slew
+fanout                   ``u_soft1.u_mem/A_DIN[4]`` 0.477 ns against 0.595 at slow, worst capacitance
+                         ``u_bank9.u_mem/A_DOUT[41]`` 22.5 fF against 64, fanout 8 against 8
+clocks                   clock-pin slew 142.37 ps at typical against 150; port registers 0.368 ns from
+                         the mean at slow (``clk``), 0.011 ns (``clk_reg``)
+routing                  0 violations, 0 shorts, 0 opens of 66,699 nets; 4,752,793 um; 478,665 vias;
+                         TopMetal2 0 um
+ir                       0.175% on VDD (2.09 mV), 0.122% on VSS
+power                    66.42 mW on the workload at typ (clock 40.54 mW)
+drc, lvs                 pass (590 rules of the kit's deck; the extra rules not run, see Open)
+equiv                    7,403 registers, 68 outputs and 3,966 macro inputs equal to the synthesized
+                         netlist
+bench, gatesim           15 of 15, 22 of 22
+coverage, mutants        lines 99.13%, branches 97.97%; mutants 96.7% (29 of 30) and 95% (19 of 20)
+size                     104,157 synthesized cells (50,712 logic cells, 7,403 registers); 68,056
+                         cells placed, 53.3% of the core
+goals                    die 4,592,700 um2 against 4,592,700; lanes 4; burst pass overhead -2 cycles
+======================== ===========================================================================
+
+The surviving mutants are the two known ones (the -512 limit in ``rtl/chest_rotate.sv`` line 39 and
+``u_eq.u_eq_reader.offered`` stuck at 1); the bench has no test that catches them yet.
+
+``runs/s9_timing_base.txt`` has the two worst paths of each path group at each corner in both modes
+(``scripts/timing_excerpt.py`` on this run's reports).
+
+Sign-off run again on s9's build (s9r)
+======================================
+
+``signoff run signoff/ulrx_slice.toml -D work=<s9's build/flow> -j 4`` in the repository at dc22c32,
+whose only changes against f6a239d are this record's files and the pending list without the electrical
+row. Its verdict is given below when it has finished.
+
+Own checks and revisions
+========================
+
+Given below as they finished.
