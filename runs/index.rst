@@ -61,6 +61,9 @@ t9   4f81c15    ECO B sign-off -0.628     --        --        0        0     2,6
 t10  d9d855f    ECO B layout   +0.013     --        --        --       --    2,679.84 x 1,678.32 um    estimate; final lost with the machine
 s8   80c6d85    global route   -1.630     -375.4    +0.005    0        --    2,679.84 x 1,678.32 um    clean checkout; 0 cells behind
 s8   80c6d85    routed         -0.292     --        -0.040    0        0     2,679.84 x 1,678.32 um    ECO stage route lost with the machine
+s9   f6a239d    global route   -1.62      --        +0.005    0        --    2,679.84 x 1,678.32 um    clean checkout; as s8
+s9   f6a239d    routed         -0.292     -0.292    -0.040    0        0     2,679.84 x 1,678.32 um    extracted before the ECO stage
+s9   f6a239d    sign-off       +0.124     0         +0.046    0        0     2,679.84 x 1,678.32 um    68,056 placed; failed only on a stale pending row
 e3   94bfda4    ECO estimate   -0.115     -0.513    +0.049    --       2-8   2,679.84 x 1,678.32 um    a8's layout, 290 delay cells; route not converged
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed
@@ -107,13 +110,15 @@ Records
   estimator's two (a8), the first base to finish detailed routing since r10.
 - ``t8_t10_eco_scripts.rst``: the ECO stage's buffers at the drivers that repair leaves (t8), and both
   revisions on s7's base with the gate copies rewired and the base's SPEFs read (t9, t10).
+- ``s9_signoff.rst``: ``make signoff`` on a clean clone of f6a239d with the ECO stage, its sign-off, the own
+  checks and both revisions; ``s9_timing_*.txt`` hold its worst paths.
 - ``s8_clean_run.rst``: ``make signoff`` on a clean clone of 80c6d85, to the ECO stage's route.
 - ``a1_clean_checkout.rst``: ``make signoff`` on a clean checkout stopped at global route, the rotator's
   path into the entry registers, and the fixes of runs a2 and a3.
 
 ``p2_placed.png`` is the placed layout of p2 (3 um a pixel): macros in olive, standard cells in grey, pins
 on the west (samples), east (decoded blocks) and south (register port and scan) edges.
-``s7_routed.png`` is s7's final layout (3 um a pixel, drawn by ``flow/picture.tcl``: macros in olive, standard
+``s9_routed.png`` is s9's final layout (3 um a pixel, drawn by ``flow/picture.tcl``: macros in olive, standard
 cells and fill in grey, pins in green and red); ``doc/images/routed_small.png`` is the same picture.
 ``a8_routed.png`` is a8's final layout (3 um a pixel, routing drawn).
 ``r10_routed.png`` is r10's final layout (3 um a pixel, routing drawn). ``r2_routed.png`` is r2's final layout (3 um a pixel) with its routing drawn
