@@ -9,8 +9,12 @@ blocks leave for the MAC on the east edge, and the register port and the test pi
 edge. What the ports and registers do is specified in the interface specification, and the floorplan and
 clocking in the design plan. Here we collect what the chip needs to place, supply and time the block.
 
-The block is not signed off yet. The layout that we hand off is run a8's routed database, on which the
-sign-off run s3 was made, and each measured figure below names its run from the table of runs.
+The base revision's layout is run s9's final database: ``make signoff`` on a clean checkout of commit
+f6a239d, which takes the routed database through the timing ECO stage into ``final`` and signs it off. It
+passes every check of the sign-off command (the one item that failed in s9 was a pending row with nothing
+left under it; see the README). The block as a whole is not signed off: the ECO revisions and some of the
+project's own checks are open (section Open). Each measured figure below names its run from the table of
+runs.
 
 Outline and layers
 ==================
@@ -23,12 +27,13 @@ fixed for the ECO revisions.
 ============================ ================================ =====
 figure                       value                            run
 ============================ ================================ =====
-die                          2,700 x 1,701 um (4,592,700 um2) s3
-core                         2,679.84 x 1,678.32 um           s3
+die                          2,700 x 1,701 um (4,592,700 um2) s9
+core                         2,679.84 x 1,678.32 um           s9
 starting utilization         47.1%                            r10
-standard cells, routed       66,291                           s3
-signal wire                  4,626,351 um                     s3
-power on the test workload   66.2 mW                          s3
+standard cells, routed       65,951 and 2,105 antenna diodes  s9
+cells and macros over core   53.0%                            s9
+signal wire                  4,752,793 um, 478,665 vias       s9
+power on the test workload   66.42 mW at typ                  s9
 ============================ ================================ =====
 
 The block uses Metal1 to TopMetal1, and its signals route on Metal2 to TopMetal1. The LEF view blocks
@@ -89,11 +94,12 @@ block drop on r2's layout                           0.14%                       
 block drop on r10's layout                          within 2% (the ir check passes), figure s2
                                                     not recorded
 block drop on a8's layout                           0.15% (1.78 mV)                         s3
-share left to the chip grid, a8's layout            1.85% of the rail                       s3
+block drop on s9's layout                           0.175% on VDD (2.09 mV), 0.122% on VSS  s9
+share left to the chip grid, s9's layout            1.825% of the rail (VDD)                s9
 =================================================== ======================================= =====
 
-On a8's layout the block drops 0.15% of its rail at 66.2 mW, fed at its TopMetal1 straps, and leaves 1.85%
-of a 2% rail to the chip grid (on r2's layout it was 0.14% and 1.86%).
+On s9's layout the block drops 0.175% of VDD at 66.42 mW, fed at its TopMetal1 straps, and leaves 1.825%
+of a 2% rail to the chip grid (on a8's layout it was 0.15% and 1.85%).
 
 Clocks and resets
 =================
@@ -101,16 +107,16 @@ Clocks and resets
 =========== ====== ================ ================ =====================================================
 clock       edge   ``func``         ``shift``        insertion delay at the registers
 =========== ====== ================ ================ =====================================================
-``clk``     west   137 MHz, 7.30 ns 25 MHz, 40 ns    2.960 ns mean at slow (2.656 to 3.401), 1.392 ns at
-                                                     fast, extracted (``make measure-layout`` in s3)
-``clk_reg`` south  50 MHz, 20 ns    25 MHz, 40 ns    0.421 ns mean at slow (0.417 to 0.424), 0.188 ns at
-                                                     fast, extracted (s3)
+``clk``     west   137 MHz, 7.30 ns 25 MHz, 40 ns    2.998 ns mean at slow (2.725 to 3.817), 1.412 ns at
+                                                     fast, extracted (``make measure-layout`` in s9)
+``clk_reg`` south  50 MHz, 20 ns    25 MHz, 40 ns    0.445 ns mean at slow (0.434 to 0.453), 0.197 ns at
+                                                     fast, extracted (s9)
 =========== ====== ================ ================ =====================================================
 
 The two clocks need no phase relation. Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns in both
 modes, with 5% OCV, setup at slow_1p08V_125C and hold at fast_1p32V_m40C. The late end of ``clk`` is the
 bank read registers, which are clocked behind their macros on purpose. The figures above are from
-``make measure-layout`` on a8's extracted layout in s3 (limit 3.5 ns on the mean of ``clk`` at slow).
+``make measure-layout`` on s9's extracted layout (limit 3.5 ns on the mean of ``clk`` at slow).
 
 Both resets are asynchronous and active low, and both clocks must run while either is asserted. The chip
 needs no timing relation between a reset and a clock, because the block's constraints bound the reset
@@ -134,7 +140,7 @@ The budgets are the time taken outside the block, in ``func`` mode, counted from
 the mean arrival of the block's registers (the constraints use the register nearest that mean as the
 reference pin). The chip's clock must therefore reach the front end's, the MAC's and the register
 master's flops in step with the block's registers, which sit about 3.0 ns behind the ``clk`` pin at slow
-in a8 (s3). Every minimum delay is 0 ns for hold. Every input is taken to be driven by ``sg13g2_buf_4``, and
+in s9. Every minimum delay is 0 ns for hold. Every input is taken to be driven by ``sg13g2_buf_4``, and
 every output to carry 20 fF. The Liberty views leave that driver out, and the chip times its own driver at
 the pins.
 
@@ -150,7 +156,7 @@ every port in ``shift``                                    its clock   40 ns    
 ========================================================== =========== ======== =============== =====
 
 All outputs come straight from registers. Port registers are clocked within 0.5 ns of their clock's
-mean arrival, which run s3 met (0.319 ns at most). ``scan_en`` and ``scan_mode`` are held at 0 in ``func`` at sign-off. The
+mean arrival, which run s9 met (0.368 ns at most, at slow). ``scan_en`` and ``scan_mode`` are held at 0 in ``func`` at sign-off. The
 Liberty views do not time them, nor ``reg_wdata[31:16]``, which no register reads.
 
 Scan
@@ -159,7 +165,7 @@ Scan
 Scan is full, with eight chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are
 on ``clk`` and chain 7 on ``clk_reg``, so no chain crosses a clock domain and no lockup latch is needed.
 In run r10 the chains hold 1,044 or 1,045 registers on ``clk`` and 71 on ``clk_reg`` (7,381 in all), and
-``make scan-shift`` shifted through every chain of a8's final netlist in s3.
+``make scan-shift`` shifted through every chain of s9's final netlist.
 
 =========== ============= =========== =====================================================================
 mode        ``scan_mode`` ``scan_en`` the block
@@ -195,7 +201,8 @@ In ECO A a burst whose energy is below the threshold is not combined, and softwa
 threshold for a whole block writes it while STATUS shows no pass running. In ECO B the increment sets a
 carrier-offset ramp, and software writes it only once every block opened before the write has been sent.
 The interface specification of each revision gives the full outcome. ECO A adds 11 flops and 121 gates, and ECO B 16 flops and 284 gates, which is over the
-specification's 150 (``make eco_a-count`` and ``make eco_b-count`` against run a2's base netlist).
+specification's 150 (``scripts/eco_count.py`` in each revision's layout step of run s9, against s9's base
+netlist; the same counts as against run a2's).
 The new flops join existing clock leaves and chains. The chain lengths, and with them the test
 patterns, therefore differ by revision.
 
@@ -203,23 +210,23 @@ Hand-off views
 ==============
 
 ``make views`` builds every view of the base from the final database into ``build/flow/views`` and checks
-each one before it takes its final name. The views are not committed. Run s3 built and checked them all
-on a8's layout. ``make signoff-revisions`` builds each ECO revision's views the same way, from the
+each one before it takes its final name. The views are not committed. Run s9 built and checked them all
+on its final database. ``make signoff-revisions`` builds each ECO revision's views the same way, from the
 revision's own final database.
 
 ================== ======================================================== =================================
 target             view                                                     state
 ================== ======================================================== =================================
-``views-gds``      ``ulrx_slice.gds`` (from ``make final``)                 built in s3
-``views-lef``      ``ulrx_slice.lef``, abstract with supply pins on         built in s3
+``views-gds``      ``ulrx_slice.gds`` (from ``make final``)                 built in s9
+``views-lef``      ``ulrx_slice.lef``, abstract with supply pins on         built in s9
                    TopMetal1 and TopMetal2 left free
-``views-lib``      ``ulrx_slice_slow_1p08V_125C.lib``,                      built in s3
+``views-lib``      ``ulrx_slice_slow_1p08V_125C.lib``,                      built in s9
                    ``ulrx_slice_typ_1p20V_25C.lib``,
                    ``ulrx_slice_fast_1p32V_m40C.lib``, ``func`` mode
-``views-netlist``  ``ulrx_slice.v`` and ``ulrx_slice.pg.v``, without fill,  built in s3
+``views-netlist``  ``ulrx_slice.v`` and ``ulrx_slice.pg.v``, without fill,  built in s9
                    tap and end-cap cells
-``views-spef``     ``ulrx_slice_<corner>.spef`` for the same three corners  built in s3
-``views-sdc``      ``ulrx_slice.sdc`` (``func``), ``ulrx_slice_shift.sdc``, built in s3
+``views-spef``     ``ulrx_slice_<corner>.spef`` for the same three corners  built in s9
+``views-sdc``      ``ulrx_slice.sdc`` (``func``), ``ulrx_slice_shift.sdc``, built in s9
                    ``ulrx_slice_final.sdc`` (the flow's own)
 ECO A, ECO B       any view                                                 not built, no layout yet
 ================== ======================================================== =================================

@@ -94,8 +94,49 @@ Sign-off run again on s9's build (s9r)
 ======================================
 
 ``signoff run signoff/ulrx_slice.toml -D work=<s9's build/flow> -j 4`` in the repository at dc22c32,
-whose only changes against f6a239d are this record's files and the pending list without the electrical
-row. Its verdict is given below when it has finished.
+whose changes against f6a239d are run records, s9's rows in ``runs/signoff.csv`` and the pending list
+without the electrical row (no flow, RTL, constraint or configuration file). It started at 22:25 and ended at 23:04 with **SIGNOFF PASS** (30 checks passed, N/A frozen, rebuilt,
+levels and faults). Its figures are the same as s9's, and ``record`` compared them with ``runs/signoff.csv``
+(18 of 18). The checks' lines as it printed them::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 21 s
+  PASS  structure    7 of 7 items passed, 42 s
+  PASS  crossings    8 of 8 items passed, 116 s
+  PASS  antenna      1 of 1 items passed, 199 s
+  PASS  grid         7 of 7 items passed, 208 s
+  PASS  parasitics   3 of 3 items passed, 467 s
+  PASS  electrical   19 of 19 items passed, 468 s
+  PASS  slack        39 of 39 items passed, 508 s
+  PASS  corners      12 of 12 items passed, 553 s
+  PASS  coverage     3 of 3 items passed, 619 s
+  PASS  placement    3 of 3 items passed, 664 s
+  PASS  equiv        6 of 6 items passed, 665 s
+  PASS  power        4 of 4 items passed, 744 s
+  PASS  exceptions   3 of 3 items passed, 1432 s
+  PASS  constrained  19 of 19 items passed, 1432 s
+  PASS  clocks       16 of 16 items passed, 1432 s
+  PASS  sdc          21 of 21 items passed, 1432 s
+  PASS  lvs          12 of 12 items passed, 1614 s
+  PASS  drc          3 of 3 items passed, 1668 s
+  PASS  routing      6 of 6 items passed, 1682 s
+  PASS  bench        15 of 15 items passed, 1682 s
+  PASS  ir           2 of 2 items passed, 1799 s
+  PASS  macros       15 of 15 items passed, 1857 s
+  PASS  rtl          6 of 6 items passed, 1929 s
+  PASS  gatesim      22 of 22 items passed, 2024 s
+  PASS  mutants      2 of 2 items passed, 2267 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS ulrx_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+So the base passes the sign-off command on s9's layout, but not from one ``make signoff``: the run at
+f6a239d ended FAIL on the pending row, and no clean run has been made at dc22c32 or later.
 
 Own checks and revisions
 ========================
