@@ -142,3 +142,14 @@ Own checks and revisions
 ========================
 
 Given below as they finished.
+
+Clock tree trial t11 on s9's placement
+======================================
+
+``flow/report_cts.tcl`` on s9's tree finds 3 gated groups over its 0.15 ns limit at slow
+(``u_eq.g_rotator.u_rotator.g_stage[2]`` 0.165 ns, ``u_eq.u_trellis.g_staging[1]`` and ``[2]`` 0.160 ns).
+Every one of the 66 gated groups is later than the ungated registers' mean, by 0.08 to 0.165 ns at slow:
+the gate's own delay is not balanced by the tree builder. Run t11 built the tree again on s9's
+``3_place.odb`` with ``CTS_ARGS`` adding ``-balance_levels`` to the flow's arguments. The tool printed
+``[WARNING CTS-0132] -balance_levels is obsolete`` and the report's figures came out the same as s9's
+(3 breaches, 2,964 clock buffers, 64,706 instances). Nothing was committed from it.
