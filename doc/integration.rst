@@ -228,7 +228,7 @@ target             view                                                     stat
 ``views-spef``     ``ulrx_slice_<corner>.spef`` for the same three corners  built in s9
 ``views-sdc``      ``ulrx_slice.sdc`` (``func``), ``ulrx_slice_shift.sdc``, built in s9
                    ``ulrx_slice_final.sdc`` (the flow's own)
-ECO A, ECO B       any view                                                 not built, no layout yet
+ECO A, ECO B       every view above, from the revision's final database     built in s9
 ================== ======================================================== =================================
 
 Note that the three SPEF views differ only in their corner name, because the kit has one set of
@@ -246,18 +246,16 @@ Each item below stands in the pending list of the sign-off configuration or in t
 ============================================= ===================================================== =====
 item                                          figure                                                run
 ============================================= ===================================================== =====
-setup at slow                                 -0.079 ns on 7 of 16,512 endpoints, TNS -0.221 ns     s3
-hold at fast                                  -0.148 ns, 88 endpoints in ``func`` and 67 in         s3
-                                              ``shift``; -0.080 ns at slow
-slew and capacitance                          1 and 4 pins over, on memory pins and one read        s3
-                                              register
-ECO readiness                                 room near the angle stage, 148 cells against 300      s3
-placed size                                   66,291 cells against the 32,000-cell estimate         s3
-ECO B size                                    284 gates against 150                                 a7
-ECO revisions                                 see the README, section Open
-build from a clean checkout in one go         a7 was clean, a8 went on from its tree                a8
+ECO B setup at slow                           -0.579 ns on 6 endpoints into the estimator reader's  s9
+                                              angle
+ECO B size                                    284 gates against 150, 361 cells added against 300    s9
+ECO readiness                                 room near the angle stage, 275 cells against 300      s9
+placed size                                   68,056 cells against the 32,000-cell estimate         s9
+gated clock groups (tree report's own limit)  3 groups 0.160 to 0.165 ns late against 0.15 ns       s9
+build from a clean checkout in one go         s9's own verdict failed on a stale pending row; the   s9
+                                              command passed on its build afterwards (s9r)
 kit's extra rules and density                 not run
 ============================================= ===================================================== =====
 
-The setup and hold misses wait for the timing ECO stage on the routed database (run e2). The views will
-change once they close.
+The base and ECO A pass the sign-off command on s9's layouts, and their views are built from them. ECO B's
+views are built from a layout that misses setup, and will change when it closes.

@@ -64,6 +64,10 @@ s8   80c6d85    routed         -0.292     --        -0.040    0        0     2,6
 s9   f6a239d    global route   -1.62      --        +0.005    0        --    2,679.84 x 1,678.32 um    clean checkout; as s8
 s9   f6a239d    routed         -0.292     -0.292    -0.040    0        0     2,679.84 x 1,678.32 um    extracted before the ECO stage
 s9   f6a239d    sign-off       +0.124     0         +0.046    0        0     2,679.84 x 1,678.32 um    68,056 placed; failed only on a stale pending row
+s9r  dc22c32    sign-off       +0.124     0         +0.046    0        0     2,679.84 x 1,678.32 um    s9's build again: SIGNOFF PASS, 30 passed
+s9   f6a239d    ECO A sign-off +0.122     0         +0.046    0        0     2,679.84 x 1,678.32 um    SIGNOFF PASS; 148 cells added, 0 moved
+s9   f6a239d    ECO B sign-off -0.579     -2.347    +0.044    0        0     2,679.84 x 1,678.32 um    SIGNOFF FAIL: slack, goals (361 cells added)
+v1   8903a17    release bars   +0.124     0         +0.046    0        0     2,679.84 x 1,678.32 um    base with --release: SIGNOFF PASS
 t11  f6a239d    clock tree     --         --        --        --       --    2,679.84 x 1,678.32 um    s9's placement, -balance_levels: obsolete, same tree
 e3   94bfda4    ECO estimate   -0.115     -0.513    +0.049    --       2-8   2,679.84 x 1,678.32 um    a8's layout, 290 delay cells; route not converged
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --

@@ -1,6 +1,6 @@
-===========================================================================
+=============================================================================
 Runs t8 to t10: the ECO stage's last slew pin, and the revisions on s7's base
-===========================================================================
+=============================================================================
 
 Runs t8, t9 and t10 each start from a copy of run s7's ``build/flow`` (s6's routed database, s7's ECO stage,
 final database and SPEFs) in a clone of ``main``. None of them is a clean run; they judge script changes
