@@ -279,7 +279,8 @@ Release bars on the revisions
 ``signoff run signoff/ulrx_slice-eco_X.toml -D base=<s9's build/flow> --release`` in each revision's copy
 under s9's build, started at 23:18: ECO A **SIGNOFF PASS**, 30 checks passed (its figures now compared
 with the copy's ``runs/signoff.csv``), N/A lock, rebuilt, levels and faults. ECO B failed slack with the
-same -0.579 ns, so its release verdict is FAIL; its last line is below when it has finished.
+same -0.579 ns and goals on ``cells_added`` 361, and ended ``SIGNOFF FAIL ulrx_slice-eco_b (not signed off):
+28 passed; failed: slack, goals; not applicable: lock, rebuilt, levels, faults``.
 
 End of the run
 ==============
