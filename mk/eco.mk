@@ -15,7 +15,7 @@ ECO_LAYOUT_THREADS ?= 4
 # rsync compares by checksum, so that every patched file is restored to the checkout's text before the patch
 # is applied again.
 define eco_revision
-.PHONY: $(1)-src $(1)-bench $(1)-synth $(1)-count $(1)-layout
+.PHONY: $(1)-src $(1)-bench $(1)-synth $(1)-count $(1)-layout $(1)-eco-stage $(1)-final
 
 $(1)-src:
 	mkdir -p build/$(1)/src
@@ -45,13 +45,29 @@ $(1)-layout: $(1)-synth
 	$$(ECO_ENV) ECO_BASE_DB=$$(ECO_BASE_DB) \
 	  ECO_BASE_SLOW_SPEF=$$(ECO_BASE_WORK)/eco_stage/eco_slow.spef ECO_BASE_FAST_SPEF=$$(ECO_BASE_WORK)/eco_stage/eco_fast.spef \
 	  ECO_CONES=build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/$(1)/cones.tcl \
-	  ECO_OUTPUT=build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/$(1)/6_1_fill.odb \
+	  ECO_OUTPUT=build/$(1)/src/build/$(1)/flow/results/ihp-sg13g2/ulrx_slice/$(1)/5_route.odb \
 	  openroad -no_init -no_splash -threads $$(ECO_LAYOUT_THREADS) -exit eco/$(1)/layout.tcl \
 	  2>&1 | tee build/$(1)/src/build/$(1)/flow/logs/ihp-sg13g2/ulrx_slice/$(1)/layout.log
 
-# Final database, reports and GDS of the revision as a flow variant of its own in the copy. The constraints are
-# the base's, since neither ECO changes a clock, a port or an exception.
-$(1)-final: $(1)-layout
+# Timing ECO stage of the revision (mk/eco_stage.mk) on its routed layout, in a folder of its own: extraction at
+# sign-off's RC, repair, a route of the changed nets, extraction again and the stage's checks. The layout's own
+# repair times the nets that gained its loads on placement estimates: in run s9, ECO B's read +0.065 ns there and
+# -0.579 ns at sign-off. The layout is always made again, so the stage's folder is emptied first and the layout's
+# database is taken as it stands (-o). The hold margin is below the 0.046 ns at which the base's stage left its
+# own endpoints, so that only the revision's misses get delay cells.
+ECO_REVISION_HOLD_MARGIN ?= 0.02
+$(1)-eco-stage: $(1)-layout
+	rm -rf build/$(1)/eco_stage
+	mkdir -p build/$(1)/eco_stage
+	cp $$(ECO_BASE_WORK)/results/ihp-sg13g2/ulrx_slice/base/6_final.sdc $$(call eco_results,$(1))/5_route.sdc
+	cp $$(call eco_results,$(1))/5_route.drc.rpt $$(call eco_results,$(1))/5_route_drc.rpt
+	$$(MAKE) --no-print-directory eco-stage -o $$(call eco_results,$(1))/5_route.odb RESULTS=$$(call eco_results,$(1)) \
+	  REPORTS=$$(call eco_results,$(1)) ECO_STAGE_WORK=build/$(1)/eco_stage ECO_STAGE_HOLD_MARGIN=$$(ECO_REVISION_HOLD_MARGIN)
+
+# Final database, reports and GDS of the revision as a flow variant of its own in the copy, from its ECO stage.
+# The constraints are the base's, since neither ECO changes a clock, a port or an exception.
+$(1)-final: $(1)-eco-stage
+	cp $$(call eco_results,$(1))/5_4_eco.odb $$(call eco_results,$(1))/6_1_fill.odb
 	cp $$(ECO_BASE_WORK)/results/ihp-sg13g2/ulrx_slice/base/6_final.sdc $$(call eco_results,$(1))/6_1_fill.sdc
 	cp $$(ECO_BASE_WORK)/results/ihp-sg13g2/ulrx_slice/base/6_final.sdc $$(call eco_results,$(1))/6_final.sdc
 	$$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$(CURDIR)/build/$(1)/src/flow/config.mk \
