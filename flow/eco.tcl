@@ -36,6 +36,19 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# and each cell's nets by pin, since a pin swap reconnects a cell that keeps its master and place
+proc cell_nets {inst} {
+  set nets [dict create]
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    dict set nets [[$pin getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
+}
+set nets_before [dict create]
+foreach inst [$block getInsts] {
+  dict set nets_before [$inst getName] [cell_nets $inst]
+}
 
 # Slew, capacitance and setup
 # Slew and capacitance with the flow's 20% margins (CAP_MARGIN, SLEW_MARGIN): without them, run a12's stage
@@ -154,12 +167,28 @@ puts "eco: [llength $again] cells brought in front again after legalization, [ma
 check_placement -verbose
 
 # Wires of every net on a new, resized or moved cell are taken out here, since global routing in
-# flow/eco_route.tcl gives new guides only to nets without wires.
+# flow/eco_route.tcl gives new guides only to nets without wires. On a cell that keeps its master and place,
+# a pin that the repair connected to another net (a pin swap) has its old and new nets taken out: in trial t12
+# the repair swapped pins on 8 cells, and the route stopped at DRT-0206 on eco_b_net056731, whose wire still
+# ended on the pin that the swap had given to another net.
 set touched [dict create]
 set changed 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    set reconnected 0
+    dict for {pin net_name} [cell_nets $inst] {
+      set old_name [dict get $nets_before $name $pin]
+      if {$net_name eq $old_name} continue
+      set reconnected 1
+      foreach other [list $net_name $old_name] {
+        if {$other eq ""} continue
+        set net [$block findNet $other]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $other $net }
+      }
+    }
+    incr swapped $reconnected
     continue
   }
   incr changed
@@ -172,6 +201,6 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: $changed cells new, resized or moved, $hold_count hold delay cells, [dict size $touched] nets to route again"
+puts "eco: $changed cells new, resized or moved, $swapped cells reconnected in place, $hold_count hold delay cells, [dict size $touched] nets to route again"
 
 write_db $::env(ECO_REPAIRED)
