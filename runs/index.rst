@@ -70,6 +70,8 @@ s9   f6a239d    ECO B sign-off -0.579     -2.347    +0.044    0        0     2,6
 v1   8903a17    release bars   +0.124     0         +0.046    0        0     2,679.84 x 1,678.32 um    base with --release: SIGNOFF PASS
 t11  f6a239d    clock tree     --         --        --        --       --    2,679.84 x 1,678.32 um    s9's placement, -balance_levels: obsolete, same tree
 t13  26cc629    clock tree     -0.068     -0.853    --        --       --    2,679.84 x 1,678.32 um    s9's placement, groups moved in rounds: 10 breaches
+t12  26cc629    ECO B stage    +0.130     0         +0.045    --       0     2,679.84 x 1,678.32 um    s9's ECO B layout, extracted; from -0.579 ns
+t12b 03b3ef7    ECO B stage    +0.132     0         +0.044    --       0     2,679.84 x 1,678.32 um    as t12, swapped pins routed up front; 1 attempt
 e3   94bfda4    ECO estimate   -0.115     -0.513    +0.049    --       2-8   2,679.84 x 1,678.32 um    a8's layout, 290 delay cells; route not converged
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed

@@ -52,3 +52,50 @@ the tree is built cannot balance the gate's own delay; the tree builder would ha
 delay as part of its sinks' insertion delay. The change was not committed. The pending row
 ``cts_report`` keeps s9's figures with three recorded attempts: c2 (gates copied by leaf cluster), r4
 (clock pins tapped earlier), t13 (this trial).
+
+Trial t12: the timing ECO stage on ECO B's routed layout
+========================================================
+
+Cause
+-----
+
+Run s9's ECO B failed setup at sign-off by -0.579 ns at slow (6 endpoints from
+``u_eq.g_slot.slot_cycle[0]`` into ``u_eq.u_est_reader.u_angle/angle[11]``), where the layout's own repair
+had read +0.065 ns: that repair times the nets that gained the revision's loads on placement estimates,
+and nothing repaired the revision again once it was routed.
+
+Change tried
+------------
+
+The base's timing ECO stage (``mk/eco_stage.mk``: extraction at sign-off's RC, repair, a route of the
+changed nets, extraction again and its checks) on s9's routed ECO B layout, with the stage's variables
+pointed at the layout's database (``make eco-stage -o LAYOUT RESULTS=... REPORTS=... ECO_STAGE_WORK=...``)
+and a hold margin of 0.02 ns, since the base's stage left its own endpoints at +0.046 ns and a 0.05 ns
+margin would put delay cells on base paths that the revision does not touch. Four threads, 62 minutes.
+
+Result
+------
+
+- Extracted before: setup -0.579 ns (TNS -2.347 ns) at slow, hold +0.044 ns at fast, 0 slew and 0
+  capacitance pins: the same figures as s9's sign-off of the revision.
+- Repair: 4 buffers from repair_design, then 16 buffers, 15 cells sized up and pins swapped on 8 cells
+  from repair_timing; +0.060 ns on the stage's estimate. No hold delay cell. 31 cells new, resized or
+  moved, 55 nets to route again.
+- Route, first attempt: stopped after 20 minutes at DRT-0206, ``eco_b_net056731 1 pin not visited``: the
+  driver ``eco_b141511/Y``'s net had kept its wire, since the stage took out the wires of new, resized
+  or moved cells only, and a pin swap moves none. Second attempt, with that net named: 1220, 1041, 1054,
+  9, 0 markers; one antenna violation, repaired and routed again (23, 3, 3, 0); 0 antenna violations.
+- Extracted after: setup **+0.130 ns**, hold +0.045 ns, 0 slew and 0 capacitance pins; ``eco check:
+  clean``.
+
+Commit dc4ae56 runs the stage on each revision's layout in ``make signoff-revisions``. Commit 03b3ef7
+(``flow/eco.tcl``) takes out the old and new nets of every pin that the repair connected to another net,
+so that a swap no longer costs a failed attempt; run s9's base stage swapped no pins, so the base's nets
+to route are unchanged by it.
+
+Trial t12b: the same stage with that change, on the same input (t12's extraction reused): 31 cells new,
+resized or moved and 38 reconnected in place (the swapped cells and the loads of the new buffers), 65 nets
+to route. One attempt: 1022, 4, 0 markers, then antenna rounds to 0. Extracted after: setup **+0.132 ns**,
+hold +0.044 ns, 0 slew and 0 capacitance pins, ``eco check: clean``; 37 minutes against t12's 62.
+
+The revisions' sign-off with the stage is run r12, at dc4ae56 (before the pin-swap change).
