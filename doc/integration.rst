@@ -12,7 +12,8 @@ clocking in the design plan. Here we collect what the chip needs to place, suppl
 The base revision's layout is run s9's final database: ``make signoff`` on a clean checkout of commit
 f6a239d, which takes the routed database through the timing ECO stage into ``final`` and signs it off. It
 passes every check of the sign-off command (the one item that failed in s9 was a pending row with nothing
-left under it; see the README). The block as a whole is not signed off: the ECO revisions and some of the
+left under it; see the README). Run s10, the same on a clean checkout of 26cc629, built the same final
+database bit for bit and ended SIGNOFF PASS for ``ulrx_slice``. The block as a whole is not signed off: the ECO revisions and some of the
 project's own checks are open (section Open). Each measured figure below names its run from the table of
 runs.
 
@@ -246,16 +247,17 @@ Each item below stands in the pending list of the sign-off configuration or in t
 ============================================= ===================================================== =====
 item                                          figure                                                run
 ============================================= ===================================================== =====
-ECO B setup at slow                           -0.579 ns on 6 endpoints into the estimator reader's  s9
-                                              angle
-ECO B size                                    284 gates against 150, 361 cells added against 300    s9
+ECO B size                                    284 gates against 150, 381 cells added against 300    r13
 ECO readiness                                 room near the angle stage, 275 cells against 300      s9
 placed size                                   68,056 cells against the 32,000-cell estimate         s9
 gated clock groups (tree report's own limit)  3 groups 0.160 to 0.165 ns late against 0.15 ns       s9
-build from a clean checkout in one go         s9's own verdict failed on a stale pending row; the   s9
-                                              command passed on its build afterwards (s9r)
+all revisions from one clean ``make signoff``  the base passed in s10; s10's revisions used the      s10
+                                              flow before the ECO stage ran on them
 kit's extra rules and density                 not run
 ============================================= ===================================================== =====
 
-The base and ECO A pass the sign-off command on s9's layouts, and their views are built from them. ECO B's
-views are built from a layout that misses setup, and will change when it closes.
+The base passes the sign-off command on s9's and s10's layout. The ECO revisions' layouts now go through
+the timing ECO stage after their route (runs r12 and r13 on s9's base): ECO A passes every check of its
+layout, and ECO B meets setup (+0.132 ns at slow) and fails only its cells-added goal. Their views were
+built and checked on those layouts by the revisions' own checks; they change again if ECO B is rebuilt
+within its limits.

@@ -72,6 +72,12 @@ t11  f6a239d    clock tree     --         --        --        --       --    2,6
 t13  26cc629    clock tree     -0.068     -0.853    --        --       --    2,679.84 x 1,678.32 um    s9's placement, groups moved in rounds: 10 breaches
 t12  26cc629    ECO B stage    +0.130     0         +0.045    --       0     2,679.84 x 1,678.32 um    s9's ECO B layout, extracted; from -0.579 ns
 t12b 03b3ef7    ECO B stage    +0.132     0         +0.044    --       0     2,679.84 x 1,678.32 um    as t12, swapped pins routed up front; 1 attempt
+s10  26cc629    sign-off       +0.124     0         +0.046    0        0     2,679.84 x 1,678.32 um    clean checkout: SIGNOFF PASS, 29 passed; as s9 bit for bit
+r12  dc4ae56    ECO A sign-off +0.124     0         +0.046    0        0     2,679.84 x 1,678.32 um    with the stage; FAIL on record only (s9's rows)
+r12  dc4ae56    ECO B sign-off +0.130     0         +0.045    0        0     2,679.84 x 1,678.32 um    6 opens on swapped pins: routing, LVS fail
+r13  af47e62    ECO B sign-off +0.132     0         +0.044    0        0     2,679.84 x 1,678.32 um    SIGNOFF OPEN: goals (381 cells added)
+t14  03b3ef7    ECO A stage    +0.124     0         +0.046    --       0     2,679.84 x 1,678.32 um    r12's ECO A layout, the stage at 03b3ef7
+r13  af47e62    ECO A sign-off +0.124     0         +0.046    0        0     2,679.84 x 1,678.32 um    t14's stage: SIGNOFF PASS, 152 cells added, 0 moved
 e3   94bfda4    ECO estimate   -0.115     -0.513    +0.049    --       2-8   2,679.84 x 1,678.32 um    a8's layout, 290 delay cells; route not converged
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed

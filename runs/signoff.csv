@@ -15,35 +15,35 @@ ulrx_slice,setup_slack_ns,0.124428
 ulrx_slice,synth_cells,104157
 ulrx_slice,timed_endpoints,39294
 ulrx_slice,wire_length_um,4.75279e+06
-ulrx_slice-eco_a,bench_burst_pass_cycles,598
-ulrx_slice-eco_a,bench_lanes,4
-ulrx_slice-eco_a,burst_pass_overhead_cycles,-2
-ulrx_slice-eco_a,cell_area_um2,1.17311e+06
-ulrx_slice-eco_a,core_area_um2,4.49763e+06
-ulrx_slice-eco_a,die_area_um2,4.5927e+06
-ulrx_slice-eco_a,excepted_endpoints,7630
-ulrx_slice-eco_a,exceptions,16
-ulrx_slice-eco_a,hold_slack_ns,0.045764
-ulrx_slice-eco_a,max_delays_ns,7.3
-ulrx_slice-eco_a,period_ns,7.3
-ulrx_slice-eco_a,power_mw,66.5241
-ulrx_slice-eco_a,setup_slack_ns,0.12204
-ulrx_slice-eco_a,synth_cells,105040
-ulrx_slice-eco_a,timed_endpoints,39358
-ulrx_slice-eco_a,wire_length_um,4.77669e+06
 ulrx_slice-eco_b,bench_burst_pass_cycles,602
 ulrx_slice-eco_b,bench_lanes,4
 ulrx_slice-eco_b,burst_pass_overhead_cycles,2
-ulrx_slice-eco_b,cell_area_um2,1.17423e+06
+ulrx_slice-eco_b,cell_area_um2,1.17456e+06
 ulrx_slice-eco_b,core_area_um2,4.49763e+06
 ulrx_slice-eco_b,die_area_um2,4.5927e+06
-ulrx_slice-eco_b,excepted_endpoints,7650
+ulrx_slice-eco_b,excepted_endpoints,7652
 ulrx_slice-eco_b,exceptions,16
-ulrx_slice-eco_b,hold_slack_ns,0.043941
+ulrx_slice-eco_b,hold_slack_ns,0.044548
 ulrx_slice-eco_b,max_delays_ns,7.3
 ulrx_slice-eco_b,period_ns,7.3
-ulrx_slice-eco_b,power_mw,66.6563
-ulrx_slice-eco_b,setup_slack_ns,-0.578735
+ulrx_slice-eco_b,power_mw,66.6911
+ulrx_slice-eco_b,setup_slack_ns,0.13192
 ulrx_slice-eco_b,synth_cells,104317
-ulrx_slice-eco_b,timed_endpoints,39390
-ulrx_slice-eco_b,wire_length_um,4.80683e+06
+ulrx_slice-eco_b,timed_endpoints,39391
+ulrx_slice-eco_b,wire_length_um,4.80776e+06
+ulrx_slice-eco_a,bench_burst_pass_cycles,598
+ulrx_slice-eco_a,bench_lanes,4
+ulrx_slice-eco_a,burst_pass_overhead_cycles,-2
+ulrx_slice-eco_a,cell_area_um2,1.17321e+06
+ulrx_slice-eco_a,core_area_um2,4.49763e+06
+ulrx_slice-eco_a,die_area_um2,4.5927e+06
+ulrx_slice-eco_a,excepted_endpoints,7632
+ulrx_slice-eco_a,exceptions,16
+ulrx_slice-eco_a,hold_slack_ns,0.045957
+ulrx_slice-eco_a,max_delays_ns,7.3
+ulrx_slice-eco_a,period_ns,7.3
+ulrx_slice-eco_a,power_mw,66.5248
+ulrx_slice-eco_a,setup_slack_ns,0.123606
+ulrx_slice-eco_a,synth_cells,105040
+ulrx_slice-eco_a,timed_endpoints,39359
+ulrx_slice-eco_a,wire_length_um,4.77682e+06
