@@ -54,5 +54,19 @@ Revisions
 =========
 
 s10 built its ECO revisions with 26cc629's flow, in which the timing ECO stage does not run on a revision's
-layout. Runs r12 and r13 (``runs/r12_r13_eco_revisions.rst``) built them with the current flow on s9's
-base, which is the same database as s10's.
+layout, and with 26cc629's pending rows:
+
+- ECO A: ``SIGNOFF PASS ulrx_slice-eco_a: 29 passed``; scan-shift, measure-layout, views and reset-x pass.
+- ECO B: ``SIGNOFF OPEN ulrx_slice-eco_b (not signed off): 27 passed; open: slack, goals``: setup -0.579 ns
+  and 361 cells added, each under the pending row that 26cc629 still held; its own checks pass.
+
+Runs r12 and r13 (``runs/r12_r13_eco_revisions.rst``) built both revisions with the current flow on s9's
+base, which is the same database as s10's. The rows in ``runs/signoff.csv`` for the revisions are r13's,
+not s10's.
+
+End of the run
+==============
+
+``make signoff`` ended at 06:18 with ``make signoff: failed: eco-ready`` (exit 1), after 5 h 41 min: the
+base's sign-off passed, and the revisions' target did not fail (ECO B's verdict was OPEN, every miss under a
+pending row).
