@@ -32,6 +32,36 @@ bench:
 
 test: model-check
 	signoff run signoff/ulrx_slice.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-test
+	$(MAKE) --no-print-directory prove-mutants
+	$(MAKE) --no-print-directory test-prove-mutants
+
+# Proofs that a mutant which the bench leaves changes none of its module's outputs (scripts/prove_mutant.py).
+# The equalizer reader's head load without its valid terms: the head's registers then load while the head
+# stays empty, and nothing reads them while it is empty. The emitted sample's fields are compared while emit
+# is high, every other output in every cycle, with scan_en held low as the functional mode holds it.
+PROVE_READER = python3 scripts/prove_mutant.py --top eq_reader --source rtl/eq_reader.sv --rtl rtl/clock_gate.sv \
+  rtl/eq_angle.sv --qualify emit:emit_sum,emit_sum_negated,emit_difference,emit_difference_negated,emit_symbol
+HEAD_LOAD = assign head_load = head_free && (tail_valid || rsp_valid);
+.PHONY: prove-mutants test-prove-mutants
+prove-mutants:
+	$(PROVE_READER) --hold "scan_en=1'b0" --find '$(HEAD_LOAD)' \
+	  --replace "assign head_load = head_free && (tail_valid || 1'b1);" --out build/prove/head_load
+
+# The proof's bad inputs, each with the verdict that it must give: a mutant that loses a queued word,
+# the same survivor with scan_en free (the open clock gates then clock the angle register while the
+# head holds what the mutant loaded), and a text that the source does not hold
+test-prove-mutants:
+	failed=0; \
+	check() { expect=$$1; shift; if output=$$("$$@" 2>&1); then echo "FAIL $$expect case: the proof passed"; failed=1; \
+	  elif grep -q "^prove_mutant: $$expect" <<< "$$output"; then echo "ok: $$output"; \
+	  else echo "FAIL $$expect case: $$output"; failed=1; fi; }; \
+	check CHANGED $(PROVE_READER) --hold "scan_en=1'b0" --find '$(HEAD_LOAD)' \
+	  --replace "assign head_load = head_free && rsp_valid;" --out build/prove/bad_tail_lost; \
+	check CHANGED $(PROVE_READER) --find '$(HEAD_LOAD)' \
+	  --replace "assign head_load = head_free && (tail_valid || 1'b1);" --out build/prove/bad_scan_free; \
+	check ERROR $(PROVE_READER) --hold "scan_en=1'b0" --find 'assign head_load = head_free;' \
+	  --replace "assign head_load = 1'b1;" --out build/prove/bad_text; \
+	exit $$failed
 
 # Continuous integration: the tests, then the flow through global placement with its checks
 ci: test eco-benches ci-flow

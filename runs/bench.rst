@@ -84,3 +84,36 @@ Still surviving:
 - ``rtl/dec_top.sv:217``, the decoder's block number loading in every idle cycle. The command's valid
   cycle still loads the right value; no effect at the ports was found, and the equivalence proof did
   not finish.
+
+Proof of the head-load survivor
+===============================
+
+ECO B's own draw in run r16 left ``u_store.rsp_valid[0]`` stuck at 1 in the equalizer reader's
+``tail_valid || rsp_valid`` (the head load, ``rtl/eq_reader.sv`` line 145; line 150 of ECO B's copy).
+The command's own proof of it, on the whole design, stopped at its limit of 20 s of processor time and
+left it a survivor. With the mutant the head's registers load in every cycle where the head is free,
+also with nothing to load; the head's valid bit is not changed by it.
+
+``make prove-mutants`` (``scripts/prove_mutant.py``) proves it on the module alone: gold and mutant side
+by side from all registers at zero, the kit's clock gate modelled as a latch and an AND, clocks and
+resets free in every step, ``scan_en`` held low as in the functional mode (as the sign-off
+configuration's ``[[inserted]]`` table holds it). The five fields of the emitted sample are compared
+while ``emit`` is high, since the equalizer takes them only then: its stage registers are clocked by the
+readers' emit enables (read in ``rtl/eq_top.sv``, not proved). Every other output is compared in every
+cycle. ABC's pdr gives ``Property proved`` in about 12 s. The base's equalizer reader therefore cannot
+show the mutant at its outputs in the functional mode, and with the stage registers as read, no bench
+run can catch it.
+
+``make test-prove-mutants`` gives the proof three bad inputs, each with its required verdict: the head
+load without ``tail_valid`` (a queued word is lost: CHANGED, the sample fields differ in step 10), the
+survivor with ``scan_en`` free (CHANGED, ``angle`` in step 12: the open gates clock the angle register
+while the head holds what the mutant loaded), and a text that the source does not hold (ERROR). A
+time-out or a result line that it cannot read is reported as UNDECIDED and fails.
+
+ECO B's copy is different. Its reader has a new output, ``first_waiting``, which is
+``head_first && sample_index == FIRST_SAMPLE`` without the head's valid bit, and the equalizer uses it in
+every cycle for the angle load of the ramp (``eq_load``). The same proof on ECO B's patched reader (run on
+r16's copy, ``build/eco_b/src``) ends CHANGED: ``first_waiting`` differs in step 10, after the mutant has
+loaded a first-word tag into an empty head. Whether that reaches the block's ports (an angle load while the
+burst before still has a sample in the emit stage) was not decided: no test was found and no proof at the
+equalizer's level was made. The survivor stays listed for ECO B.
