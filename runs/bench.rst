@@ -116,4 +116,7 @@ every cycle for the angle load of the ramp (``eq_load``). The same proof on ECO 
 r16's copy, ``build/eco_b/src``) ends CHANGED: ``first_waiting`` differs in step 10, after the mutant has
 loaded a first-word tag into an empty head. Whether that reaches the block's ports (an angle load while the
 burst before still has a sample in the emit stage) was not decided: no test was found and no proof at the
-equalizer's level was made. The survivor stays listed for ECO B.
+equalizer's level was made. Reading ``rtl/eq_top.sv`` of the copy suggests that the early load can only
+come after the last word of the burst before has left the head and before the first word of the next
+burst arrives, so that it moves the ramp's preparation earlier and changes no sample's angle; this is
+reasoning, not a proof. The survivor stays listed for ECO B.
