@@ -131,6 +131,8 @@ Records
 - ``s11_signoff.rst``: ``make signoff`` on a clean clone of 69dff52 (the base; its revisions were stopped).
 - ``r14_r15_eco_revisions.rst``: the gate count's cones end at base nets (r14, ECO A), and ECO B on the kept
   angle accumulators (r15, r16).
+- ``l16_lanes16.rst``: the workload's latency at 16 lanes in a copy, its cause in the estimator, and a trial
+  fix (``l16_estimator_overlap.diff``, not applied).
 - ``s9_signoff.rst``: ``make signoff`` on a clean clone of f6a239d with the ECO stage, its sign-off, the own
   checks and both revisions; ``s9_timing_*.txt`` hold its worst paths.
 - ``s8_clean_run.rst``: ``make signoff`` on a clean clone of 80c6d85, to the ECO stage's route.
