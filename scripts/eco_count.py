@@ -9,6 +9,10 @@ The new gates are those in the fan-in cones of new and changed registers whose o
 the base. A cone ends at a net that the base already has, since the layout takes that net from the base.
 Synthesis restructures unchanged logic from one run to the next, so structure alone would count far too
 much. Buffers count as wires.
+A nearly constant net, with fewer than 32 ones or zeros, matches a base net only when its driver also has
+the base driver's function on inputs that match in turn, since a new wide compare is all 0 like many of the
+base's. A register still counts as changed by its values alone, because synthesis rebuilds the nearly
+constant next-state logic of unchanged registers.
 A gate inside a kept module is the same cell in both netlists when its base twin has its name and cell
 and each input comes from the same place: inside the module from the same reused cell or register,
 and from outside it either with the base's function or as a rewired pin. The layout keeps such a gate
@@ -30,6 +34,11 @@ BUFFER = re.compile(r"sg13g2_(buf|dlygate)\w*")
 SIZE = re.compile(r"_\d+$")
 PATTERNS = 16384
 ALL = (1 << PATTERNS) - 1
+
+# Fewer ones or zeros than this on the patterns (1 in 512, an AND of 9 bits) make a net nearly constant. Above it,
+# an unrelated base net shows the same values with a probability below e^-32, and the 8-bit register address
+# decodes (about 64 ones) are still matched by value. Below it, two wide compares are often both all 0.
+NEARLY_CONSTANT = 32
 
 
 class NetlistError(Exception):
@@ -310,18 +319,6 @@ class Design:
         return tuple(sorted((pin, self.value(bits[0])) for pin, bits in pins.items()
                             if pin in inputs and not pin.startswith("CLK")))
 
-    def all_values(self, touched=()):
-        """Every net's values, but for the gates of kept modules in touched."""
-        found = set()
-        for name, (cell, pins) in self.instances.items():
-            if in_touched(self, name, touched):
-                continue
-            for pin in self.liberty[cell]["outputs"]:
-                for bit in pins.get(pin, []):
-                    if not bit.startswith("const:"):
-                        found.add(self.value(bit))
-        return found
-
     def cone(self, key, known, reused):
         """Gates in the fan-in cone of a register, as cone_of gives them."""
         cell, pins = self.instances[self.registers[key]]
@@ -343,7 +340,7 @@ class Design:
             seen.add(net)
 
             # Restructured logic below a net of the base would have no load in the layout
-            if self.value(net) in known:
+            if known(net):
                 continue
             name, _, _ = self.driver[net]
             gate_cell, gate_pins = self.instances[name]
@@ -372,7 +369,76 @@ def through_buffers(design, net):
     return net
 
 
-def reused_gates(base, eco):
+def nearly_constant(value):
+    ones = value.bit_count()
+    return min(ones, PATTERNS - ones) < NEARLY_CONSTANT
+
+
+class Match:
+    """Nets of the revision that the base already has"""
+
+    def __init__(self, base, eco):
+        self.base = base
+        self.eco = eco
+        self.matched = {}
+        self.twins = {}
+        self.values = set()
+        self.nearly_constant_nets = defaultdict(list)
+
+    def index(self, touched):
+        """The base's nets, but for the gates of kept modules in touched."""
+        base = self.base
+        for name, (cell, pins) in base.instances.items():
+            if in_touched(base, name, touched):
+                continue
+            for pin in base.liberty[cell]["outputs"]:
+                for bit in pins.get(pin, []):
+                    if bit.startswith("const:"):
+                        continue
+                    value = base.value(bit)
+                    self.values.add(value)
+                    if nearly_constant(value) and not BUFFER.fullmatch(cell):
+                        self.nearly_constant_nets[value].append(bit)
+
+    def same(self, net, base_net):
+        """The revision's net computes the base net's function."""
+        eco, base = self.eco, self.base
+        net, base_net = through_buffers(eco, net), through_buffers(base, base_net)
+        if eco.value(net) != base.value(base_net):
+            return False
+        if not nearly_constant(eco.value(net)):
+            return True
+        if (net, base_net) not in self.matched:
+            self.matched[(net, base_net)] = self.same_driver(net, base_net)
+        return self.matched[(net, base_net)]
+
+    def same_driver(self, net, base_net):
+        eco, base = self.eco, self.base
+        if eco.leaf(net) is not None or base.leaf(base_net) is not None:
+            return eco.leaf(net) == base.leaf(base_net)
+        name, pin, _ = eco.driver[net]
+        base_name, base_pin, _ = base.driver[base_net]
+        cell, pins = eco.instances[name]
+        base_cell, base_pins = base.instances[base_name]
+        inputs = eco.liberty[cell]["inputs"]
+        if (pin != base_pin or inputs != base.liberty[base_cell]["inputs"]
+                or eco.liberty[cell]["functions"].get(pin) != base.liberty[base_cell]["functions"].get(pin)):
+            return False
+        return all(p in pins and p in base_pins and self.same(pins[p][0], base_pins[p][0]) for p in inputs)
+
+    def twin(self, net):
+        """The base net that a nearly constant net of the revision matches by structure, or None."""
+        if net not in self.twins:
+            candidates = self.nearly_constant_nets.get(self.eco.value(net), [])
+            self.twins[net] = next((base_net for base_net in candidates if self.same(net, base_net)), None)
+        return self.twins[net]
+
+    def known(self, net):
+        value = self.eco.value(net)
+        return value in self.values and (not nearly_constant(value) or self.twin(net) is not None)
+
+
+def reused_gates(base, eco, match):
     """Gates of kept modules that the layout keeps as they are, and their rewired pins as (gate, pin) to base net.
 
     The rule is applied until it holds for every gate left, since a gate fed from inside by one that is not
@@ -410,7 +476,7 @@ def reused_gates(base, eco):
                             driver[0] in reused or same_register(driver[0])):
                         dropped.add(name)
                         break
-                elif eco.value(net) != base.value(base_net):
+                elif not match.same(net, base_net):
                     rewired[(name, pin)] = base_net
         if not dropped:
             return reused, rewired
@@ -422,10 +488,11 @@ def tcl_list(items):
                           for item in items) + "}"
 
 
-def write_layout(path, base, eco, added, reused, rewired_pins, touched, new, changed):
+def write_layout(path, base, eco, match, added, reused, rewired_pins, touched, new, changed):
     """Tcl lists for the layout ECO: where each input of the new logic comes from in the base, and the rewired
     pins of the reused gates."""
     places = {}
+    by_net = {}
     for port in base.ports:
         places.setdefault(base.value(port), ("port", port))
     for name, (cell, pins) in base.instances.items():
@@ -437,12 +504,20 @@ def write_layout(path, base, eco, added, reused, rewired_pins, touched, new, cha
                 if bit.startswith("const:"):
                     continue
                 kind = "macro" if view["macro"] else "pin"
-                places.setdefault(base.value(bit), (kind, name, f"{pin}[{index}]" if view["macro"] else pin))
+                by_net[bit] = (kind, name, f"{pin}[{index}]" if view["macro"] else pin)
+                places.setdefault(base.value(bit), by_net[bit])
     places.setdefault(0, ("const", 0))
     places.setdefault(ALL, ("const", 1))
 
     new_instances = {eco.registers[key] for key in new}
     listed = {name for name, _ in rewired_pins}
+
+    def place(net):
+        """The base net's place, for a nearly constant value its structural twin's"""
+        value = eco.value(net)
+        if nearly_constant(value):
+            return by_net.get(match.twin(net))
+        return places.get(value)
 
     def source(net):
         if net.startswith("const:"):
@@ -454,13 +529,12 @@ def write_layout(path, base, eco, added, reused, rewired_pins, touched, new, cha
             name, pin, _ = eco.driver[net]
             if name in added or name in new_instances:
                 return ("new", name, pin)
-            if name in reused and eco.value(net) not in places:
+            if name in reused and place(net) is None:
                 listed.add(name)
                 return ("new", name, pin)
-        value = eco.value(net)
-        if value not in places:
+        if place(net) is None:
             raise NetlistError(f"{eco.path}: net {net} matches no net of the base and is not new")
-        return places[value]
+        return place(net)
 
     def reference(key, pin):
         """A base register whose pin has the same source, for its reset, scan enable and tie nets."""
@@ -494,7 +568,7 @@ def write_layout(path, base, eco, added, reused, rewired_pins, touched, new, cha
         for pin in sorted(pins):
             if pin not in eco.liberty[cell]["inputs"] or pin.startswith("CLK") or pin not in base_pins:
                 continue
-            if eco.value(pins[pin][0]) == base.value(base_pins[pin][0]):
+            if match.same(pins[pin][0], base_pins[pin][0]):
                 continue
             driver = eco.driver.get(through_buffers(eco, pins[pin][0]))
             base_driver = base.driver.get(through_buffers(base, base_pins[pin][0]))
@@ -577,16 +651,17 @@ def main():
 
         # A base net inside a kept module with rewired pins is not taken for its base function: in the layout
         # it may carry the revision's (run r15 tied an inverter's input to its own output that way)
-        reused, rewired_pins = reused_gates(base, eco)
+        match = Match(base, eco)
+        reused, rewired_pins = reused_gates(base, eco, match)
         touched = sorted({module for module in eco.kept for name, _ in rewired_pins if inside(name, module)})
-        known = base.all_values(touched)
+        match.index(touched)
         added = {}
         passed = set()
         by_group = defaultdict(lambda: [0, 0, set()])
         for key in new + changed:
-            cone, through = eco.cone(key, known, reused)
+            cone, through = eco.cone(key, match.known, reused)
             passed |= through
-            fresh = {name for name, net in cone.items() if eco.value(net) not in known}
+            fresh = {name for name, net in cone.items() if not match.known(net)}
             entry = by_group[group(key)]
             entry[0] += key in new
             entry[1] += 1
@@ -597,16 +672,16 @@ def main():
         # Logic that drives the rewired pins of reused gates
         for (name, pin) in sorted(rewired_pins):
             instance = next(module for module in eco.kept if inside(name, module))
-            cone, through = eco.cone_of([eco.instances[name][1][pin][0]], known, reused)
+            cone, through = eco.cone_of([eco.instances[name][1][pin][0]], match.known, reused)
             passed |= through
-            fresh = {gate for gate, net in cone.items() if eco.value(net) not in known}
+            fresh = {gate for gate, net in cone.items() if not match.known(net)}
             entry = by_group[f"{instance} pins"]
             entry[1] += 1
             entry[2] |= fresh
             for gate in fresh:
                 added[gate] = eco.instances[gate][0]
         if args.layout_tcl:
-            write_layout(args.layout_tcl, base, eco, added, reused, rewired_pins, touched, new, changed)
+            write_layout(args.layout_tcl, base, eco, match, added, reused, rewired_pins, touched, new, changed)
     except NetlistError as error:
         print(f"eco count: FAIL {error}")
         return 1
