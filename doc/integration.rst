@@ -9,13 +9,12 @@ blocks leave for the MAC on the east edge, and the register port and the test pi
 edge. What the ports and registers do is specified in the interface specification, and the floorplan and
 clocking in the design plan. Here we collect what the chip needs to place, supply and time the block.
 
-The base revision's layout is run s9's final database: ``make signoff`` on a clean checkout of commit
-f6a239d, which takes the routed database through the timing ECO stage into ``final`` and signs it off. It
-passes every check of the sign-off command (the one item that failed in s9 was a pending row with nothing
-left under it; see the README). Run s10, the same on a clean checkout of 26cc629, built the same final
-database bit for bit and ended SIGNOFF PASS for ``ulrx_slice``, and so did run s11 at 69dff52. The block as a
-whole is not signed off: no single run has yet built the three revisions together, and some of the project's
-own checks are open (section Open). Each measured figure below names its run from the table of
+The three revisions are those of release 1.0, built and signed off together by run s12: ``make signoff``
+on a clean checkout of commit f809fbb, which takes the base from synthesis through routing, the timing ECO
+stage and ``final``, then lays out each ECO revision on the base's final database, and signs off all
+three. Each ended SIGNOFF PASS, and so did ``signoff run --release`` on each. The base's final database is
+bit for bit that of runs s9, s10 and s11, so figures measured on s9's layout hold for it. Some of the
+project's own checks are open (section Open). Each measured figure below names its run from the table of
 runs.
 
 Outline and layers
@@ -102,6 +101,13 @@ share left to the chip grid, s9's layout            1.825% of the rail (VDD)    
 
 On s9's layout the block drops 0.175% of VDD at 66.42 mW, fed at its TopMetal1 straps, and leaves 1.825%
 of a 2% rail to the chip grid (on a8's layout it was 0.15% and 1.85%).
+
+The flow's own final report (``6_report.log``, the stock ``analyze_power_grid`` call of the flow scripts)
+prints a worst drop of 4.31% on VDD and 3.05% on VSS on the same layout (run s12). That analysis takes the
+flow's default switching activity, 267 mW at the slow corner and four times the workload's power, and its
+own feed points rather than the block's supply pins. It is not the specification's figure, and why its
+feed model gives so much more than four times sign-off's drop was not looked into. We expect the chip team
+to repeat the analysis with the chip grid's real feed points and the activity that the chip must cover.
 
 Clocks and resets
 =================
@@ -203,8 +209,8 @@ In ECO A a burst whose energy is below the threshold is not combined, and softwa
 threshold for a whole block writes it while STATUS shows no pass running. In ECO B the increment sets a
 carrier-offset ramp, and software writes it only once every block opened before the write has been sent.
 The interface specification of each revision gives the full outcome. ECO A adds 11 flops and 107 gates, and
-ECO B 15 flops and 137 gates, within the specification's 16 and 150 (``scripts/eco_count.py`` in runs r14 and
-r16, against s10's base netlist). ECO B keeps the base's two angle accumulators and connects only their
+ECO B 15 flops and 137 gates, within the specification's 16 and 150 (``scripts/eco_count.py`` in run s12,
+against its base netlist). ECO B keeps the base's two angle accumulators and connects only their
 step, start and load pins again.
 The new flops join existing clock leaves and chains. The chain lengths, and with them the test
 patterns, therefore differ by revision.
@@ -213,25 +219,25 @@ Hand-off views
 ==============
 
 ``make views`` builds every view of the base from the final database into ``build/flow/views`` and checks
-each one before it takes its final name. The views are not committed. Run s9 built and checked them all
-on its final database. ``make signoff-revisions`` builds each ECO revision's views the same way, from the
+each one before it takes its final name. The views are not committed. Run s12 built and checked them all
+on its final database, as s9 did on the same layout. ``make signoff-revisions`` builds each ECO revision's views the same way, from the
 revision's own final database.
 
 ================== ======================================================== =================================
 target             view                                                     state
 ================== ======================================================== =================================
-``views-gds``      ``ulrx_slice.gds`` (from ``make final``)                 built in s9
-``views-lef``      ``ulrx_slice.lef``, abstract with supply pins on         built in s9
+``views-gds``      ``ulrx_slice.gds`` (from ``make final``)                 built in s12
+``views-lef``      ``ulrx_slice.lef``, abstract with supply pins on         built in s12
                    TopMetal1 and TopMetal2 left free
-``views-lib``      ``ulrx_slice_slow_1p08V_125C.lib``,                      built in s9
+``views-lib``      ``ulrx_slice_slow_1p08V_125C.lib``,                      built in s12
                    ``ulrx_slice_typ_1p20V_25C.lib``,
                    ``ulrx_slice_fast_1p32V_m40C.lib``, ``func`` mode
-``views-netlist``  ``ulrx_slice.v`` and ``ulrx_slice.pg.v``, without fill,  built in s9
+``views-netlist``  ``ulrx_slice.v`` and ``ulrx_slice.pg.v``, without fill,  built in s12
                    tap and end-cap cells
-``views-spef``     ``ulrx_slice_<corner>.spef`` for the same three corners  built in s9
-``views-sdc``      ``ulrx_slice.sdc`` (``func``), ``ulrx_slice_shift.sdc``, built in s9
+``views-spef``     ``ulrx_slice_<corner>.spef`` for the same three corners  built in s12
+``views-sdc``      ``ulrx_slice.sdc`` (``func``), ``ulrx_slice_shift.sdc``, built in s12
                    ``ulrx_slice_final.sdc`` (the flow's own)
-ECO A, ECO B       every view above, from the revision's final database     built in r14 and r16
+ECO A, ECO B       every view above, from the revision's final database     built in s12
 ================== ======================================================== =================================
 
 Note that the three SPEF views differ only in their corner name, because the kit has one set of
@@ -252,11 +258,8 @@ item                                          figure                            
 ECO readiness                                 room near the angle stage, 275 cells against 300      s9
 placed size                                   68,056 cells against the 32,000-cell estimate         s9
 gated clock groups (tree report's own limit)  3 groups 0.160 to 0.165 ns late against 0.15 ns       s9
-all revisions from one clean ``make signoff``  the base passed in s11; the revisions passed on the   s11
-                                              same base in r14 and r16, not in one run
 kit's extra rules and density                 not run
 ============================================= ===================================================== =====
 
-The base passes the sign-off command on the layout of s9, s10 and s11, which is one and the same database.
-Both ECO revisions pass it on that base (runs r14 and r16), and their views were built and checked on those
-layouts by the revisions' own checks. Release 1.0 waits for one ``make signoff`` that builds all three.
+Run s12 built and signed off all three revisions at f809fbb, which is release 1.0, and each revision's
+views were built and checked on its own final database by its own checks in that run.

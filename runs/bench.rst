@@ -120,3 +120,7 @@ equalizer's level was made. Reading ``rtl/eq_top.sv`` of the copy suggests that 
 come after the last word of the burst before has left the head and before the first word of the next
 burst arrives, so that it moves the ramp's preparation earlier and changes no sample's angle; this is
 reasoning, not a proof. The survivor stays listed for ECO B.
+
+In run s12 the command drew the same mutant in all three revisions. In the base's and ECO A's draws it set
+it aside by its rule for a change that shows only in scan mode (mutant 9, "set aside by rule, without
+proof"), which agrees with the proof above. In ECO B's draw it was a survivor again.

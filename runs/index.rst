@@ -82,6 +82,11 @@ s11  69dff52    sign-off       +0.124     0         +0.046    0        0     2,6
 r14  3e95b62    ECO A sign-off +0.124     0         +0.046    0        0     2,679.84 x 1,678.32 um    cones end at base nets: PASS, 140 cells added, 0 moved
 r15  d441376    ECO B stage    +0.099     0         +0.047    0        0     2,679.84 x 1,678.32 um    kept accumulators: a loop through _110_, stopped
 r16  235924d    ECO B sign-off +0.130     0         +0.047    0        0     2,679.84 x 1,678.32 um    kept accumulators: PASS, 199 cells added, 3 moved
+s12  f809fbb    sign-off       +0.124     0         +0.046    0        0     2,679.84 x 1,678.32 um    clean checkout, all three: base PASS, layout as s9 to s11
+s12  f809fbb    ECO A sign-off +0.124     0         +0.046    0        0     2,679.84 x 1,678.32 um    PASS, 140 cells added, 0 moved; as r14
+s12  f809fbb    ECO B sign-off +0.130     0         +0.047    0        0     2,679.84 x 1,678.32 um    PASS, 199 cells added, 3 moved; as r16
+l16  8c23f61    bench          --         --        --        --       --    --                        LANES 16 in a copy: workload latency fails; trial fix passes
+k1   1b241f2    ECO count      --         --        --        --       --    --                        guarded count on s12's netlists: 107 and 137 gates, same lists
 e3   94bfda4    ECO estimate   -0.115     -0.513    +0.049    --       2-8   2,679.84 x 1,678.32 um    a8's layout, 290 delay cells; route not converged
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed
@@ -128,6 +133,8 @@ Records
   estimator's two (a8), the first base to finish detailed routing since r10.
 - ``t8_t10_eco_scripts.rst``: the ECO stage's buffers at the drivers that repair leaves (t8), and both
   revisions on s7's base with the gate copies rewired and the base's SPEFs read (t9, t10).
+- ``s12_signoff.rst``: ``make signoff`` on a clean clone of f809fbb, all three revisions signed off (release
+  1.0), and the release runs; ``s12_timing_*.txt`` hold the worst paths of each revision.
 - ``s11_signoff.rst``: ``make signoff`` on a clean clone of 69dff52 (the base; its revisions were stopped).
 - ``r14_r15_eco_revisions.rst``: the gate count's cones end at base nets (r14, ECO A), and ECO B on the kept
   angle accumulators (r15, r16).
