@@ -75,12 +75,17 @@ place_memory u_surv [expr {$core_width - $bank_width}] [expr {$north2_y - $bank_
 place_memory u_bank8 0 0 MX
 place_memory u_bank9 [expr {$bank_width + $south_gap}] 0 MX
 
-# Row S2, banks with pins down into channel S, soft-bit buffers abutted at the east edge with pins up
+# Row S2, banks with pins down into channel S, soft-bit buffers side by side at the east edge with pins up.
+# The two buffers stand 1.92 um apart, not abutted: each macro draws Metal1 0.06 um inside its side edges, so
+# abutted they leave 0.12 um against the kit's 0.18 um Metal1 space (M1.b, 101 markers in run s13), and their
+# n-wells, merged when abutted, then keep the kit's 1.8 um between n-wells of different nets (NW.b1). The gap
+# is under the rows' side keep-out (flow/tapcell.tcl), so no cell stands in it.
+set soft_gap 1.92
 set south2_y [expr {$bank_height + $channel_south}]
 place_memory u_bank6 0 $south2_y R0
 place_memory u_bank7 [expr {$bank_width + $south_gap}] $south2_y R0
 place_memory u_soft1 [expr {$core_width - $soft_width}] $south2_y MX
-place_memory u_soft0 [expr {[ord::dbu_to_microns [[[memory u_soft1] getBBox] xMin]] - $::core_x - $soft_width}] $south2_y MX
+place_memory u_soft0 [expr {[ord::dbu_to_microns [[[memory u_soft1] getBBox] xMin]] - $::core_x - $soft_width - $soft_gap}] $south2_y MX
 
 # Estimator island west of centre: u_chan0 over u_chan1, pins facing each other across the address and
 # read registers, with its east end at the core's centre line where the lanes fan out

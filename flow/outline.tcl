@@ -4,8 +4,8 @@ set utilization 0.46
 set aspect 1.6
 set site_width 0.48
 set row_height 3.78
-# Row S2 holds two banks, a 90 um gap, a 48 um gap and the two abutted soft-bit buffers
-set narrowest 2540.24
+# Row S2 holds two banks, a 90 um gap, a 48 um gap and the two soft-bit buffers 1.92 um apart
+set narrowest 2542.16
 
 read_db $::env(SYNTH_DB)
 set block [ord::get_db_block]

@@ -50,6 +50,10 @@ set channel_south 120
 set island_gap 140
 set row_height 3.78
 set site_width 0.48
+# Least space between two macros' outlines: the kit's 1.8 um between n-wells of different nets (NW.b1), which
+# also clears Metal1's 0.18 um (M1.b) for macros that draw their metal up to 0.06 um inside the outline
+set macro_space 1.8
+set soft_gap 1.92
 
 proc macro {wrapper} {
   set inst [[ord::get_db_block] findInst $wrapper.u_mem]
@@ -141,8 +145,8 @@ if {!$row_faults} {
   if {![near $sx0 $x0 0.01] || ![near $sy1 $y0 $row_height]} { fault "u_surv is not right under u_bank5"; incr row_faults }
   lassign [box [macro u_soft0]] ax0 ay0 ax1
   lassign [box [macro u_soft1]] bx0 by0 bx1
-  if {![near $ax1 $bx0 0.01] || ![near $bx1 [um [$core xMax]] $site_width]} {
-    fault "u_soft0 and u_soft1 are not abutted at the east edge"
+  if {![near [expr {$bx0 - $ax1}] $soft_gap 0.01] || ![near $bx1 [um [$core xMax]] $site_width]} {
+    fault [format "u_soft0 and u_soft1 are not %.2f um apart at the east edge" $soft_gap]
     incr row_faults
   }
   lassign [box [macro u_chan0]] cx0 cy0 cx1 cy1
@@ -155,6 +159,27 @@ if {!$row_faults} {
   if {$dy0 < $s2_high || $cy1 > $n2_low} { fault "the estimator island is outside the centre band"; incr row_faults }
 }
 if {!$row_faults} { pass "macro rows N1, N2, S2, S1, u_surv and the estimator island" }
+
+# Space between macros: no two outlines closer than macro_space, abutted ones included
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set space_faults 0
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  lassign [box [lindex $macros $i]] ax0 ay0 ax1 ay1
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    lassign [box [lindex $macros $j]] bx0 by0 bx1 by1
+    set dx [expr {max($bx0 - $ax1, $ax0 - $bx1, 0.0)}]
+    set dy [expr {max($by0 - $ay1, $ay0 - $by1, 0.0)}]
+    if {sqrt($dx * $dx + $dy * $dy) < $macro_space - 0.001} {
+      fault [format "%s and %s are %.2f um apart, under %.2f um" [[lindex $macros $i] getName] [[lindex $macros $j] getName] \
+        [expr {sqrt($dx * $dx + $dy * $dy)}] $macro_space]
+      incr space_faults
+    }
+  }
+}
+if {!$space_faults} { pass [format "%d macros at least %.2f um apart" [llength $macros] $macro_space] }
 
 # Keep-outs: the flow's halo, blocked on every pin edge
 if {$::env(MACRO_HALO) < $halo_target} {
