@@ -341,3 +341,14 @@ the floorplan check that CI runs on the placed design. A check marked (planned) 
        the plan's order and values, so no sample's angle changes. Without the mutant no ramp load is
        taken while the head is empty, which the same proofs show.
      - ``make eco_b-prove-mutants`` and ``test-eco_b-prove-mutants`` (run q1).
+   * - 33
+     - Row 7's fix abuts ``u_soft0`` and ``u_soft1``. Each of the two memories draws Metal1 0.06 um inside
+       its side edge, so abutted they leave 0.12 um between their Metal1 against the kit's 0.18 um (M1.b):
+       101 markers at x = 2,273 um in run s13's main deck, the first run with the kit's extra rules. Row 7
+       was checked only against the macros' outlines.
+     - high
+     - The two buffers stand 1.92 um apart (``flow/floorplan.tcl``), under the rows' side keep-out, so no
+       cell stands in the gap; this clears M1.b and the kit's 1.8 um between n-wells of different nets
+       (NW.b1). ``scripts/check_floorplan.tcl`` holds every two macros 1.8 um apart and the buffers to
+       their gap, and fails on the old floorplan and on ``tests/cases/flow/floorplan_macro_space.tcl``.
+     - Run s13's DRC reports; run s14 rebuilt from the floorplan with the gap.

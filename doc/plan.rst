@@ -533,7 +533,7 @@ row N2, pins up (MX)    1,311.7 to 1,430.4  ``u_bank3``, ``u_bank4``, ``u_bank5`
 center band             368.3 to 1,311.7    ingress at the west edge, estimator island, equalizer, decoder, output at the east edge
 ``u_surv`` (R0)         1,190.7 to 1,309.5  under ``u_bank5``, back to back with it, pins down into the decoder
 estimator island        703.1 to 971.6      ``u_chan0`` (R0) over ``u_chan1`` (MX), x 565 to 1,350, 140 um between them
-row S2                  249.5 to 368.3      ``u_bank6``, 90 um gap, ``u_bank7`` (R0, pins down), then ``u_soft0``, ``u_soft1`` abutted at x 1,856.6 to 2,689.9 (MX, pins up)
+row S2                  249.5 to 368.3      ``u_bank6``, 90 um gap, ``u_bank7`` (R0, pins down), then ``u_soft0``, ``u_soft1`` 1.92 um apart at x 1,854.7 to 2,689.9 (MX, pins up)
 channel S               130.1 to 249.5      read registers and write pipeline of banks 6 to 9 (119 um)
 row S1, pins up (MX)    11.3 to 130.1       ``u_bank8``, ``u_bank9``, and the open south-east corner for the register port
 ======================= =================== ==================================================================
