@@ -112,8 +112,9 @@ either feed (run i1), so the feed points cost nothing. The worst node lies in th
 soft buffer 0, at (1840, 287) um, next to a clock buffer, and the clock tree draws the same in every
 window, so the busier window leaves that node's drop as it was. On VSS the whole workload gives more
 than the window at typical (0.123% against 0.104%, run b1), at a leaf of the equalizer's gated reference
-clock, so one window does not give every rail's worst. Both are far below the limit, and the whole
-workload was not run at fast.
+clock, so one window does not give every rail's worst. At fast the whole workload gives 81.8 mW, 0.180% on
+VDD and 0.128% on VSS (run i2, s13's layout), so VSS is again worse over the whole run, but VDD's 0.336% over
+the window stays the largest drop of either rail.
 
 The flow's own final report (``6_report.log``) prints a worst drop of 4.31% on VDD and 3.05% on VSS on the
 same layout. Run i1 traces it: the feed model changes it by less than 0.3 mV, the database's Metal1

@@ -96,3 +96,31 @@ At typical over the window, the block's own pins as feed (a copy of the configur
 points, run b1's window) give 2.09 mV (0.174%) on VDD and 1.25 mV on VSS, the same as the chip's feed
 points, so the feed model changes nothing in sign-off's analysis either. Over the whole workload at
 typical the power is 66.22 mW, against s12's 66.42 mW on the three-block workload.
+
+Whole workload at fast (run i2)
+===============================
+
+Run i2 took the remaining case: the whole workload at fast. A copy of ``signoff/ulrx_slice.toml`` at
+bcb0f0c with ``from_ns`` and ``to_ns`` taken out (``corner`` stays fast_1p32V_m40C) ran ``signoff run
+--only power,ir -j 4`` on s13's final database (``-D work=`` s13's flow folder), and ``make em`` read its
+segment currents::
+
+  PASS  power  81.81 mW on the run test=workload, mode func, corner fast_1p32V_m40C
+  PASS  ir     drop/VSS 0.12765 % (at most 2), 1.69 mV at clkbuf_0_u_eq.u_trellis.reference_clk_leaf30 (820.56, 1017.21)
+               drop/VDD 0.1797 % (at most 2), 2.37 mV at clkbuf_6_44_0_clk_regs (1846.8, 287.787)
+  em_check: worst ratio 0.2586 on Metal1
+  em_check: pass
+
+=================== ========== ================== ================== =====================================
+fast, 1.32 V        power      VDD worst          VSS worst          run
+=================== ========== ================== ================== =====================================
+busy window         101.0 mW   4.43 mV, 0.336%    1.41 mV, 0.107%    s13, the base's sign-off
+whole workload      81.8 mW    2.37 mV, 0.180%    1.69 mV, 0.128%    i2
+=================== ========== ================== ================== =====================================
+
+As at typical, VSS is worse over the whole workload than over the window (0.128% against 0.107%), at the
+same clock leaf of the equalizer's gated reference clock. The largest drop of either rail in any of the
+runs is still VDD's 0.336% over the window at fast, which is the figure that doc/integration.rst gives the
+chip. The run was made on s13's layout, before the soft buffers' gap (review row 33); it was not repeated
+on the new layout.
+

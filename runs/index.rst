@@ -91,6 +91,7 @@ b1   843f296    RTL activity   --         --        --        --       --    -- 
 q1   cacc357    proof          --         --        --        --       --    --                        ECO B's head-load survivor on the whole equalizer: proved, not a fault
 s13  7918901    sign-off       +0.124     0         +0.046    0        --    2,679.84 x 1,678.32 um    clean checkout of 5bc6dfc; release 1.1 configuration; DRC still running
 i1   bdd91ee    IR study       --         --        --        --       --    --                        stock 4.31% traced: feed model none, database Metal1 10x, vectorless 266 mW
+i2   bcb0f0c    IR study       --         --        --        --       --    --                        whole workload at fast on s13's layout: VDD 0.180%, VSS 0.128%, 81.8 mW
 e3   94bfda4    ECO estimate   -0.115     -0.513    +0.049    --       2-8   2,679.84 x 1,678.32 um    a8's layout, 290 delay cells; route not converged
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed
@@ -154,8 +155,8 @@ Records
   path into the entry registers, and the fixes of runs a2 and a3.
 - ``s13_signoff.rst``: the base from a clean checkout of 5bc6dfc, its sign-off with release 1.1's
   configurations, and the revisions.
-- ``i1_ir_reconciled.rst``: the flow's IR report and sign-off's, one assumption at a time, and sign-off's
-  drop at each corner.
+- ``i1_ir_reconciled.rst``: the flow's IR report and sign-off's, one assumption at a time, sign-off's
+  drop at each corner, and the whole workload at fast (run i2).
 - ``m1_current_density.rst``: the grid's segment currents on 5bc6dfc's routed layout at the flow's default
   activity, the solver's file format, and a hot spot on the Metal1 rails under the estimator's solver.
 
