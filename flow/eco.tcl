@@ -50,6 +50,13 @@ foreach inst [$block getInsts] {
   dict set nets_before [$inst getName] [cell_nets $inst]
 }
 
+# Register clock pins over the clock-pin slew target get a buffer near them, before the repairs, so that
+# these time the new arrivals (flow/clock_slew.tcl)
+source [file join [file dirname [info script]] clock_slew.tcl]
+set clock_count [clock_slew_buffers $::env(ECO_CLOCK_CELL) $::env(ECO_CLOCK_SLEW_LIMIT) $::env(ECO_CLOCK_SPAN) eco_clock]
+puts "eco: $clock_count buffers at register clock pins over $::env(ECO_CLOCK_SLEW_LIMIT) ns at slow"
+report_corner_slack clock_buffered
+
 # Slew, capacitance and setup
 # Slew and capacitance with the flow's 20% margins (CAP_MARGIN, SLEW_MARGIN): without them, run a12's stage
 # left _136572_ (sg13g2_nand3_1 on 191 fF into u_store.g_select[1].data[47]) at 2.555 ns against 2.507, and

@@ -21,6 +21,12 @@ ECO_STAGE_HOLD_CELL = sg13g2_dlygate4sd1_1
 ECO_STAGE_HOLD_SETUP_GUARD = 1.0
 # Buffer for a driver that repair_design leaves over a slew or capacitance limit (flow/eco.tcl)
 ECO_STAGE_LIMIT_CELL = sg13g2_buf_4
+# Register clock pins over the clock-pin slew target (flow/clock_slew.tcl): the specification's 150 ps at
+# typical is about 187 ps at slow on the stage's extraction (run s14: 196 and 245 ps on the same pin), and the
+# limit here keeps 10 ps at typical in hand. Each group of such pins within 100 um gets one buffer.
+ECO_STAGE_CLOCK_CELL = sg13g2_buf_8
+ECO_STAGE_CLOCK_SLEW_LIMIT = 0.175
+ECO_STAGE_CLOCK_SPAN = 100
 
 ECO_STAGE_LIBS = EXTRACT_SLOW_LIBS="$(call ORFS_SETTING,SLOW_LIB_FILES)" EXTRACT_FAST_LIBS="$(call ORFS_SETTING,FAST_LIB_FILES)"
 
@@ -41,7 +47,7 @@ $(ECO_STAGE_WORK)/routed.log: $(ROUTED) flow/extract.tcl flow/eco_slack.tcl
 	$(call eco_stage_extract,$(ROUTED),routed)
 
 # Repair: slew and capacitance, setup at slow, hold at fast
-$(ECO_STAGE_WORK)/repaired.odb: $(ECO_STAGE_WORK)/routed.log flow/eco.tcl flow/eco_slack.tcl flow/macro_front.tcl flow/limit_buffers.tcl
+$(ECO_STAGE_WORK)/repaired.odb: $(ECO_STAGE_WORK)/routed.log flow/eco.tcl flow/eco_slack.tcl flow/macro_front.tcl flow/limit_buffers.tcl flow/clock_slew.tcl
 	ECO_INPUT=$(ROUTED) ECO_REPAIRED=$@.new ECO_SDC=constraints/ulrx_slice.sdc \
 	  ECO_SLOW_SPEF=$(ECO_STAGE_WORK)/routed_slow.spef ECO_FAST_SPEF=$(ECO_STAGE_WORK)/routed_fast.spef \
 	  ECO_SLOW_LIBS="$(call ORFS_SETTING,SLOW_LIB_FILES)" ECO_FAST_LIBS="$(call ORFS_SETTING,FAST_LIB_FILES)" \
@@ -49,6 +55,7 @@ $(ECO_STAGE_WORK)/repaired.odb: $(ECO_STAGE_WORK)/routed.log flow/eco.tcl flow/e
 	  ECO_SETUP_MARGIN=$(ECO_STAGE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_STAGE_HOLD_MARGIN) \
 	  ECO_HOLD_CELL=$(ECO_STAGE_HOLD_CELL) ECO_HOLD_SETUP_GUARD=$(ECO_STAGE_HOLD_SETUP_GUARD) \
 	  ECO_LIMIT_CELL=$(ECO_STAGE_LIMIT_CELL) \
+	  ECO_CLOCK_CELL=$(ECO_STAGE_CLOCK_CELL) ECO_CLOCK_SLEW_LIMIT=$(ECO_STAGE_CLOCK_SLEW_LIMIT) ECO_CLOCK_SPAN=$(ECO_STAGE_CLOCK_SPAN) \
 	  ECO_MACRO_HALO=$(call ORFS_SETTING,MACRO_HALO) \
 	  PLATFORM_DIR=$(call ORFS_SETTING,PLATFORM_DIR) DONT_USE_CELLS="$(call ORFS_SETTING,DONT_USE_CELLS)" \
 	  $(ECO_STAGE_OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_STAGE_WORK)/repair.log
