@@ -86,3 +86,52 @@ Revisions
 ``make signoff-revisions SIGNOFF_ARGS=--record`` started at 05:46 on the base's final database. At 06:55
 both revisions were still in their layout ECO's detailed route. Their sign-off with the extra rules,
 ``make em`` on their IR files, and the release runs were not reached in this record.
+
+Verdict on s13's layout (run s13b)
+==================================
+
+``make signoff SIGNOFF_ARGS=--record`` ran at bcb0f0c in s13's clone, from 07:27 on 2026-12-26. The flow's
+content stamps were unchanged, so it went straight to sign-off on s13's databases (the MD5 above). Its
+revisions' part was stopped after a minute, because the floorplan was about to change (below), and with it
+the recipe's own checks; the command itself ran to its end:
+
+::
+
+  PASS  drc          3 of 3 items passed, 10297 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+  SIGNOFF PASS ulrx_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``deck``: "ran 862 KLayout rules". The DRC took 2 h 52 min. Its parts, from their logs:
+
+============ ============ ================================================ ========
+part         time (s)     tables or rule set                               markers
+============ ============ ================================================ ========
+extra 0      5,699        maximum rule set                                 0
+extra 1      910          maximum rule set                                 0
+extra 2      957          maximum rule set                                 0
+extra 3      956          maximum rule set                                 0
+extra 4      8,801        maximum rule set                                 0
+extra 5      470          maximum rule set                                 0
+front        446          activ to thickgateox (front end)                 0
+wells        483          nwell, nbulay                                    518 NW.b1
+back         413          main (back end)                                  101 M1.b
+============ ============ ================================================ ========
+
+The command counts neither marker set, because every marker lies inside the kit's SRAMs, which it holds
+as black boxes. What they are:
+
+- M1.b: ``u_soft0`` ends at x = 2,273.28 um and ``u_soft1`` begins there. Each draws Metal1 0.06 um inside
+  its side edge (``u_soft0`` up to 2,273.22, ``u_soft1`` from 2,273.34), so the two instances' Metal1 lies
+  0.12 um apart against the kit's 0.18 um. Each macro is clean alone; the abutment breaks the rule. Of
+  every layer at that edge, only Metal1 was under its space (Metal2 0.21 um, n-well and Metal3 merged).
+  This is a fault of the floorplan, fixed in b094ee8 (review row 33) and rebuilt in run s14.
+- NW.b1: 516 markers fill a band 73.34 um deep along the back edge of ``u_surv`` (y = 1,236.14 to
+  1,309.48 um) and one along the back edge of ``u_bank5`` (1,311.66 to 1,385.00), over the whole width of
+  both macros; the two back edges face each other 2.18 um apart. Each marker is the 1.66 um space between
+  two n-well columns of the bit array. The other two are the columns on either side of the soft buffers'
+  abutment, in the same 73.34 um band along their back edges (y = 249.48 to 322.82). The same columns in
+  the other instances of the same memories have none. No shape of ``u_surv`` lies closer than 2.18 um to
+  one of ``u_bank5`` on any layer, and nothing of the block's own lies in the gap except TopMetal1 straps
+  (measured on the GDS). NW.b1 is a connectivity rule (n-wells of different nets), so the markers say
+  that the deck took neighbouring columns for different nets there; why only near these back edges was
+  not found. Not fixed; listed.
