@@ -352,3 +352,16 @@ the floorplan check that CI runs on the placed design. A check marked (planned) 
        (NW.b1). ``scripts/check_floorplan.tcl`` holds every two macros 1.8 um apart and the buffers to
        their gap, and fails on the old floorplan and on ``tests/cases/flow/floorplan_macro_space.tcl``.
      - Run s13's DRC reports; run s14 rebuilt from the floorplan with the gap.
+   * - 34
+     - The clock tree builder clusters sinks by distance alone, so a tree net can reach registers on the
+       far side of a memory. In run s14 (the layout with row 33's gap) two nets did: the leaf of the
+       gated group ``u_eq.u_channel.sum_clk_leaf16`` from north of ``u_chan0`` into the estimator island,
+       and ``clknet_6_61_0_clk_regs`` from under ``u_surv`` to two registers of ``u_store`` in channel N.
+       Four clock pins read 196 and 183 ps at typical against the specification's 150 ps, and sign-off's
+       clocks check failed. s12's tree, on the abutted floorplan, read 142.37 ps.
+     - high
+     - The timing ECO stage gives each group of register clock pins over 0.175 ns at slow (1.25 times
+       typical on its extraction) a buffer at their mean, before its repairs (``flow/clock_slew.tcl``). On
+       s14's routed database it finds those four pins and inserts two buffers. Clustering in the tree
+       builder itself was not changed, since that redoes the flow from the tree.
+     - Run s14's clocks check; run s15, s14's route through the new stage.
