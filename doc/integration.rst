@@ -116,6 +116,10 @@ clock, so one window does not give every rail's worst. At fast the whole workloa
 VDD and 0.128% on VSS (run i2, s13's layout), so VSS is again worse over the whole run, but VDD's 0.336% over
 the window stays the largest drop of either rail.
 
+The figures above are from release 1.0's layout (s13). On the layout with the soft buffers' gap (review row
+33), run s14's analysis over the same window at fast gave 101.63 mW and 1.86 mV (0.141%) on VDD and 1.33 mV
+(0.10%) on VSS, with ``make em`` passing at 0.30 of Metal1's limit; that layout is not signed off yet.
+
 The flow's own final report (``6_report.log``) prints a worst drop of 4.31% on VDD and 3.05% on VSS on the
 same layout. Run i1 traces it: the feed model changes it by less than 0.3 mV, the database's Metal1
 resistance (ten times the kit's, written by the platform's timing RC) makes it 48 mV instead of 13 mV, and

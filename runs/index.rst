@@ -96,6 +96,9 @@ e3   94bfda4    ECO estimate   -0.115     -0.513    +0.049    --       2-8   2,6
 r10  8a2ddfb    routed         --         --        --        0        0     2,679.84 x 1,678.32 um    --
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed
 m1   deb2632    grid current   --         --        --        --       --    2,679.84 x 1,678.32 um    5bc6dfc's routed layout, default activity: 54 Metal1 segments over, ratio 2.19
+s13b bcb0f0c    sign-off       +0.124     0         +0.046    0        0     2,679.84 x 1,678.32 um    s13's layout with the extra rules: PASS, 29 passed; M1.b and NW.b1 in the memories, not counted
+s14  b094ee8    sign-off       +0.0325    0         +0.0445   0        --    2,679.84 x 1,678.32 um    clean checkout, soft buffers 1.92 um apart: 0 M1.b; clocks fails, 4 pins at 196 ps
+s15  4bf9253    sign-off       +0.0319    0         +0.0471   0        --    2,679.84 x 1,678.32 um    s14's route through the clock-pin ECO stage; 2 buffers; S15_INDEX
 ==== ========== ============== ========== ========= ========= ======== ===== ========================= =========================
 
 DRC is the router's count for r2 and the kit's deck for s1; it is not counted before routing. s1 is
@@ -157,6 +160,10 @@ Records
   configurations, and the revisions.
 - ``i1_ir_reconciled.rst``: the flow's IR report and sign-off's, one assumption at a time, sign-off's
   drop at each corner, and the whole workload at fast (run i2).
+- ``s14_signoff.rst``: the base with the soft buffers' gap from a clean checkout, its sign-off's clocks
+  miss and the DRC reports; ``s14_timing_base.txt`` holds its worst paths, ``s14_routed.png`` its layout.
+- ``s15_signoff.rst``: s14's routed base through the clock-pin ECO stage, and its sign-off;
+  ``s15_timing_base.txt`` holds its worst paths.
 - ``m1_current_density.rst``: the grid's segment currents on 5bc6dfc's routed layout at the flow's default
   activity, the solver's file format, and a hot spot on the Metal1 rails under the estimator's solver.
 

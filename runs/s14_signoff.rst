@@ -1,6 +1,6 @@
-==========================================================
+===============================================================
 s14: the base with the soft buffers' gap, from a clean checkout
-==========================================================
+===============================================================
 
 Run s14 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of b094ee8, the commit that puts
 ``u_soft0`` and ``u_soft1`` 1.92 um apart (review row 33), from 07:30 on 2026-12-26 with ``build/`` under
