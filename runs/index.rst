@@ -97,8 +97,8 @@ r10  8a2ddfb    routed         --         --        --        0        0     2,6
 s2   a0f5996    sign-off       -0.655     -3.12     -0.077    0        0     2,679.84 x 1,678.32 um    64,633 placed
 m1   deb2632    grid current   --         --        --        --       --    2,679.84 x 1,678.32 um    5bc6dfc's routed layout, default activity: 54 Metal1 segments over, ratio 2.19
 s13b bcb0f0c    sign-off       +0.124     0         +0.046    0        0     2,679.84 x 1,678.32 um    s13's layout with the extra rules: PASS, 29 passed; M1.b and NW.b1 in the memories, not counted
-s14  b094ee8    sign-off       +0.0325    0         +0.0445   0        --    2,679.84 x 1,678.32 um    clean checkout, soft buffers 1.92 um apart: 0 M1.b; clocks fails, 4 pins at 196 ps
-s15  4bf9253    sign-off       +0.0319    0         +0.0471   0        --    2,679.84 x 1,678.32 um    s14's route through the clock-pin ECO stage; 2 buffers; S15_INDEX
+s14  b094ee8    sign-off       +0.0325    0         +0.0445   0        --    2,679.84 x 1,678.32 um    clean checkout, soft buffers 1.92 um apart: DRC passes, 0 M1.b; FAIL clocks, 4 pins at 196 ps
+s15  4bf9253    sign-off       +0.0319    0         +0.0471   0        --    2,679.84 x 1,678.32 um    s14's route through the clock-pin ECO stage; 2 buffers; clocks passes; DRC not ended
 ==== ========== ============== ========== ========= ========= ======== ===== ========================= =========================
 
 DRC is the router's count for r2 and the kit's deck for s1; it is not counted before routing. s1 is

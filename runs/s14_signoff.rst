@@ -95,3 +95,14 @@ Revisions
 Both started at 10:24 on this base. ECO A's layout ended ("107 gates and 11 flops added", "133 cells
 added, 0 base cells moved, 36 removed"); ECO B's was still routing. Both were stopped at 11:19, because
 the clocks fix changes the base's final database that they start from.
+
+The command ended at 13:07::
+
+  PASS  drc          3 of 3 items passed, 9778 s
+  SIGNOFF FAIL ulrx_slice (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+``deck``: "ran 862 KLayout rules". report.json: power 101.63 mW over the busy window at fast, drop 1.865 mV
+(0.141%) on VDD, setup +0.032484 ns, hold +0.0445 ns, 4,754,028 um of wire. ``make em`` on its IR files:
+pass, worst Metal1 0.30 of its limit. The run rewrote runs/signoff.csv in its clone; rows of a
+run that failed are not taken into the repository, which keeps s12's.
+

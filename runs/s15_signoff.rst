@@ -51,3 +51,19 @@ The command started at 12:19. Its worst paths are in ``s15_timing_base.txt``: se
 (``smp_tag[6]`` to ``u_ingress.entry_tag[6]``), +0.929 at typical, +1.384 at fast; hold +0.0471 ns at fast
 in ``func``; ``shift`` setup +2.781 ns. By 12:26 lock, design, size, structure, antenna, crossings, equiv,
 coverage, electrical, parasitics, slack and corners had passed.
+
+The clocks check passed::
+
+  PASS  clocks       16 of 16 items passed, 518 s
+
+By 12:52 exceptions, constrained, clocks, sdc, bench, placement, grid, lvs and power had passed as well;
+IR, DRC (with the extra rules), gatesim, mutants, rtl and the rest were still running.
+
+Revisions
+=========
+
+Both started at 12:18 on this base's final database. By 13:02 their layouts had ended: ECO A "107 gates
+and 11 flops added", "133 cells added, 0 base cells moved, 36 removed"; ECO B "194 cells added, 6 base
+cells moved, 5 removed" (limits 300 added and 682 moved). Their timing ECO stages, sign-off and own
+checks had not ended.
+
