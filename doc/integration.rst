@@ -268,8 +268,9 @@ target             view                                                     stat
 ECO A, ECO B       every view above, from the revision's final database     built in s12
 ================== ======================================================== =================================
 
-Note that the three SPEF views differ only in their corner name, because the kit has one set of
-extraction rules. The fast Liberty view uses the SRAMs' -55 C view, since they have none at -40 C. The
+Each SPEF view carries sign-off's RC at its corner. The kit has one set of extraction rules, so the
+extracted capacitance is taken 12% up at slow, as extracted at typical and 12% down at fast, with the
+resistance as extracted, and each Liberty view is timed on its corner's SPEF. The fast Liberty view uses the SRAMs' -55 C view, since they have none at -40 C. The
 Liberty views time ``func`` only, and the chip times ``shift`` from the netlist, the SPEF and
 ``ulrx_slice_shift.sdc``.
 Both mode SDCs source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, and the chip's timing tool needs

@@ -26,11 +26,16 @@ VIEW_LIB_SETTING.typ_1p20V_25C = TYP_LIB_FILES
 VIEW_LIB_SETTING.fast_1p32V_m40C = FAST_LIB_FILES
 view_libs = $(call ORFS_SETTING,$(or $(VIEW_LIB_SETTING.$(1)),$(error no Liberty for corner $(1))))
 
-# Extraction rules
+# Extraction rules and RC corners
 # The platform has one set (rcx_patterns.rules, a link to IHP_rcx_patterns.rules) with one process model, and it
-# names no corner. Sign-off extracts every corner with it, so every corner's SPEF is extracted with it here too
-# and the three differ only in name. VIEW_RCX.<corner> can name other rules for one corner.
+# names no corner. Each corner's SPEF is extracted with it and then takes sign-off's RC for that corner, the
+# factors on the extracted capacitance that the timing ECO stage uses (mk/eco_stage.mk). VIEW_RCX.<corner> can
+# name other rules for one corner.
 view_rcx = $(or $(VIEW_RCX.$(1)),$(call ORFS_SETTING,RCX_RULES))
+VIEW_RC_SCALE.slow_1p08V_125C = $(ECO_STAGE_SLOW_RC)
+VIEW_RC_SCALE.typ_1p20V_25C = 1.0
+VIEW_RC_SCALE.fast_1p32V_m40C = $(ECO_STAGE_FAST_RC)
+view_rc_scale = $(or $(VIEW_RC_SCALE.$(1)),$(error no RC factor for corner $(1)))
 
 # Abstract layers: supplies on the grid's top layer, and the chip grid's layer left free
 VIEW_SUPPLY_LAYER = TopMetal1
@@ -110,12 +115,12 @@ $(VIEW_NETLIST) $(VIEW_POWER_NETLIST) &: $(VIEW_DB) $(VIEW_LEF) flow/views/netli
 	mv $(VIEW_NETLIST).new $(VIEW_NETLIST)
 	mv $(VIEW_POWER_NETLIST).new $(VIEW_POWER_NETLIST)
 
-# SPEF, one extraction for each corner
+# SPEF, one extraction for each corner at its own RC
 views-spef: $(VIEW_SPEF)
 
-$(VIEWS)/$(VIEW_DESIGN)_%.spef: $(VIEW_DB) $(VIEW_NETLIST) flow/views/spef.tcl flow/views/check_spef.tcl
+$(VIEWS)/$(VIEW_DESIGN)_%.spef: $(VIEW_DB) $(VIEW_NETLIST) flow/views/spef.tcl flow/views/check_spef.tcl mk/views.mk
 	mkdir -p $(VIEW_LOGS)
-	VIEW_DB=$< VIEW_RCX_RULES="$(call view_rcx,$*)" VIEW_CORNER=$* VIEW_SPEF=$@.new \
+	VIEW_DB=$< VIEW_RCX_RULES="$(call view_rcx,$*)" VIEW_RC_SCALE=$(call view_rc_scale,$*) VIEW_CORNER=$* VIEW_SPEF=$@.new \
 	  $(VIEWS_OPENROAD) flow/views/spef.tcl 2>&1 | tee $(VIEW_LOGS)/spef_$*.log
 	VIEW_SPEF=$@.new VIEW_LIBS="$(call view_libs,$*)" $(VIEW_CHECK_SPEF) 2>&1 | tee -a $(VIEW_LOGS)/spef_$*.log
 	mv $@.new $@

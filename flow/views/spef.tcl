@@ -18,5 +18,12 @@ if {$routed == 0} {
 # The extractor drops the router's patches from the database in memory, so this session writes no database back
 define_process_corner -ext_model_index 0 $::env(VIEW_CORNER)
 extract_parasitics -ext_model_file $rules
+
+# Sign-off's RC at this corner: the capacitance scaled, the resistance as extracted
+set scale $::env(VIEW_RC_SCALE)
+if {![string is double -strict $scale] || $scale <= 0} {
+  error "spef: RC factor '$scale' is not a positive number"
+}
+adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
 write_spef $::env(VIEW_SPEF)
-puts "spef: $routed routed nets, $::env(VIEW_CORNER) from $rules"
+puts "spef: $routed routed nets, $::env(VIEW_CORNER) from $rules, capacitance times $scale"
