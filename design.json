@@ -81,12 +81,12 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=formats",
-      "+test=reps16",
+      "+test=cases +cases=formats,reps16",
       "+test=overlap",
-      "+test=faults",
-      "+test=idleclose",
+      "+test=cases +cases=faults,idleclose",
       "+test=backpressure",
+      "+test=idlewait",
+      "+test=snapshot",
       "+test=registers",
       "+test=core_reset",
       "+test=register_reset",

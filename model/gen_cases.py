@@ -133,12 +133,25 @@ def block_events(plan):
     return events, info
 
 
+def with_pauses(events, plan):
+    """Idle cycles within a burst, after as many of its samples as each pause names."""
+    for fault in plan.faults:
+        if fault[0] != "pause":
+            continue
+        _, burst, count, cycles = fault
+        tag = (plan.block_id << 6) | burst
+        lines = [i for i, event in enumerate(events) if event[0] == "sample" and event[2] == tag]
+        events.insert(lines[count - 1] + 1, ("idle", cycles))
+    return events
+
+
 def case_events(plans, idle_limit):
     events = [("write", model.REG_IDLE_LIMIT, idle_limit)]
     infos = []
     block_lines = []
     for plan in plans:
         block, info = block_events(plan)
+        block = with_pauses(block, plan)
         events.extend(block)
         infos.append(info)
         block_lines.append(len(block))
@@ -253,6 +266,14 @@ def case_plans():
             BlockPlan(2, 2, 2, 4, high, 6200, 1, with_erased([15], first_pass_ok),
                       faults=(("missing", 15),), idle_after=2000),
         ]),
+        "idlewait": (49, [
+            BlockPlan(0, 4, 1, 0, high, 12100, 1, first_pass_ok, gaps=False),
+            BlockPlan(0, 2, 1, 7, high, 12200, 2, with_erased(list(range(7, 16)), first_pass_ok), gaps=False,
+                      faults=(("pause", 7, 2, 59),)),
+        ]),
+        "snapshot": (1024, [
+            BlockPlan(0, 0, 1, 0, high, 12300, 1, first_pass_ok, gaps=False),
+        ]),
         "small": (1024, [
             BlockPlan(0, 0, 3, 0, high, 7100, 0, first_pass_ok),
         ]),
@@ -339,6 +360,13 @@ in ``workload``, which sends them back to back.
 Block 2 of ``faults`` is not a valid block. It sends all-zero coded bits, so its first pass decodes
 zeros and fails the CRC, and its burst 0 is a fixed table of samples (``ZERO_DATA_BURST`` in the
 generator) with which the second pass's channel estimate comes out far from converged.
+
+Block 2 of ``idlewait`` pauses for 59 cycles after the first two samples of its burst 7, against an
+IDLE_LIMIT of 49, and then sends the rest of its bursts. The pause closes the block, so bursts 7 to 15
+are erased, and the samples sent after it carry the closed block's number and are dropped. Block 1 is
+then in its only pass, which has not yet finished its own burst 7, so at the ports the pause falls
+while those two samples wait for the store with ``smp_ready`` low. ``snapshot`` is one short block,
+which the testbench sends round after round.
 
 Block 3 of ``workload`` loses its first two repetitions: burst 0 brings 74 samples and bursts 1 to 7
 never come. Its pass limit of 1 makes its only pass the last, and with bursts 0 to 7 erased the store

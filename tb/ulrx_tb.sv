@@ -44,7 +44,7 @@ module ulrx_tb;
   localparam logic [7:0] KIND_END = 8'hFF;
   localparam logic [35:0] EXPECT_END = 36'hF_FFFF_FFFF;
 
-  typedef enum int {READY_HIGH, READY_RANDOM, READY_STALLS} ready_mode_t;
+  typedef enum int {READY_HIGH, READY_RANDOM, READY_STALLS, READY_HOLD_STATUS} ready_mode_t;
   typedef enum int {XFER_DONE, XFER_ACKED, XFER_ABORTED} xfer_end_t;
 
   // ports
@@ -150,6 +150,7 @@ module ulrx_tb;
   int long_stalls = 0;
   longint longest_stall = 0;
   longint stall_run = 0;
+  bit release_status = 1'b0;
 
   // register master
   bit reg_busy = 1'b0;
@@ -316,6 +317,9 @@ module ulrx_tb;
         end else begin
           dec_ready = $urandom_range(0, 3) != 0;
         end
+      end
+      READY_HOLD_STATUS: begin
+        dec_ready = !(dec_valid && dec_last) || release_status;
       end
       default: begin
         // Stall for thousands of cycles on the first, a middle and the status word of every block.
@@ -752,6 +756,23 @@ module ulrx_tb;
     $display("%s: %0d words checked, %0d blocks", name, out_index, out_blocks);
   endtask
 
+  // Sign-off allows twelve runs, so short cases share one, each from its own power-up.
+  task automatic play_cases();
+    string names;
+    int first;
+    if (!$value$plusargs("cases=%s", names)) begin
+      fail("test cases needs +cases=NAME,NAME");
+      return;
+    end
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        play_case(names.substr(first, i - 1), READY_RANDOM);
+        first = i + 1;
+      end
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // Run 1: sustained workload, burst pass and lanes
 
@@ -847,7 +868,7 @@ module ulrx_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Run 4: block B offered while block A still needs the store, then block C during B's only pass
+  // Run 3: block B offered while block A still needs the store, then block C during B's only pass
 
   longint poll_issued [MAX_POLLS];
   longint poll_done [MAX_POLLS];
@@ -978,6 +999,165 @@ module ulrx_tb;
     check_block_b(accept_cycle[block_first_line[2]]);
     check_block_c();
     $display("overlap: %0d words checked", out_index);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run 6: an idle run while samples wait for the store
+
+  // The pause must start with the skid buffer full, or the case would not test the wait. The first
+  // cycle of the pause is the rising edge after the one that took the sample before it, and
+  // accept_cycle changes only at falling edges, so it is read here at rising edges without a race.
+  task automatic watch_pause(input int line, input int limit, output int low_cycles, output int low_total);
+    low_cycles = 0;
+    low_total = 0;
+    do @(posedge clk); while (accept_cycle[line - 1] < 0);
+    for (int i = 0; i < int'(stim[line][31:0]); i++) begin
+      if (i > 0) @(posedge clk);
+      if (!smp_ready && i < limit) low_cycles++;
+      if (!smp_ready) low_total++;
+    end
+  endtask
+
+  task automatic test_idlewait();
+    int pause_line;
+    int limit;
+    int low_cycles;
+    int low_total;
+    load_case("idlewait");
+
+    // pause within a block, at least IDLE_LIMIT long
+    pause_line = -1;
+    limit = int'(IDLE_LIMIT_RESET);
+    for (int line = 0; line < stim_count && pause_line < 0; line++) begin
+      if (stim[line][47:40] == KIND_WRITE && stim[line][39:32] == REG_IDLE_LIMIT) limit = int'(stim[line][15:0]);
+      if (line > 0 && stim[line][47:40] == KIND_IDLE && stim[line - 1][47:40] == KIND_SAMPLE && limit > 0 &&
+          stim[line][31:0] >= 32'(limit)) begin
+        for (int block = 0; block < blocks_in; block++) begin
+          if (line > block_first_line[block] && line < block_last_line[block]) pause_line = line;
+        end
+      end
+    end
+    if (pause_line < 0) begin
+      fail("the idlewait case has no pause of IDLE_LIMIT cycles or more within a block");
+      return;
+    end
+
+    ready_mode = READY_RANDOM;
+    power_up();
+    start_checker(1'b0);
+    fork
+      play_stim(0);
+      watch_pause(pause_line, limit, low_cycles, low_total);
+    join
+    wait_outputs(1);
+    settle(2000);
+    check_status_counts();
+    $display("idlewait: a pause of %0d cycles at stimulus line %0d, smp_ready low in %0d of its first %0d and %0d in all",
+             stim[pause_line][31:0], pause_line + 1, low_cycles, limit, low_total);
+    if (low_cycles < limit)
+      fail($sformatf("smp_ready was high in %0d of the first %0d cycles of the pause, so no sample waited through it",
+                     limit - low_cycles, limit));
+    $display("idlewait: %0d words checked, %0d blocks", out_index, out_blocks);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run 7: STATUS read while the MAC takes a status word
+
+  // Each round of the case sends one block, whose status word is held at the port until the bench
+  // takes it at a chosen edge T. A STATUS read goes out against T at offsets that step by less than
+  // a clk period, so that across the rounds the read is performed at every clk edge around T. The
+  // next block's decode waits until the word is taken, so no other status word comes near T.
+  localparam int SNAPSHOT_POINTS = 57;
+  localparam real SNAPSHOT_FIRST_NS = -60.0;
+  localparam real SNAPSHOT_STEP_NS = 1.85;
+
+  int snapshot_before = 0;
+  int snapshot_after = 0;
+  int snapshot_straddled = 0;
+
+  // The request goes out at a falling edge of clk_reg and is taken at the rising edge after it.
+  // The status word is taken at the second rising edge of clk after the planned time, so T falls in
+  // the clk period that ends offset_ns after the request edge.
+  task automatic snapshot_point(input int point, input real offset_ns);
+    logic [31:0] value;
+    logic [7:0] sent;
+    logic [7:0] passed;
+    xfer_end_t ending;
+    realtime request_ns;
+    realtime ack_ns;
+    realtime taken_ns;
+    realtime edge_ns;
+    do @(posedge clk); while (!(dec_valid && dec_last));
+
+    reg_lock();
+    @(negedge clk_reg);
+    edge_ns = $realtime + 4.5 * REG_PERIOD_NS;
+    fork
+      begin
+        repeat (4) @(negedge clk_reg);
+        request_ns = $realtime;
+        reg_transfer(1'b0, REG_STATUS, 32'd0, 1'b0, value, ending);
+      end
+      begin
+        @(posedge reg_ack);
+        ack_ns = $realtime;
+      end
+      begin
+        #(edge_ns + offset_ns - 2.0 * period_ns - $realtime);
+        @(posedge clk);
+        #(1.0);
+        release_status = 1'b1;
+        @(posedge clk);
+        taken_ns = $realtime;
+        #(1.0);
+        release_status = 1'b0;
+      end
+    join
+    reg_unlock();
+    if (ending != XFER_DONE) fail("STATUS read of the snapshot sweep was cut short");
+    edge_ns = request_ns + REG_PERIOD_NS / 2.0;
+    if (out_blocks != point + 1 || status_word_ns[point] != taken_ns)
+      fail($sformatf("status word %0d was not taken at the chosen edge (%0.3f ns)", point + 1, taken_ns));
+
+    // Blocks sent and bit 4 must come from one edge: point blocks sent with one being sent, or
+    // point + 1 sent with none.
+    sent = value[15:8];
+    passed = value[23:16];
+    if (sent == 8'(point) && value[4]) snapshot_before++;
+    else if (sent == 8'(point + 1) && !value[4]) snapshot_after++;
+    else
+      fail($sformatf("STATUS %08h read while status word %0d was taken (request edge %0.2f ns from it): %0d blocks sent, bit 4 = %0b",
+                     value, point + 1, edge_ns - taken_ns, sent, value[4]));
+    if (passed != sent)
+      fail($sformatf("STATUS %08h read while status word %0d was taken counts %0d blocks sent and %0d with CRC passed",
+                     value, point + 1, sent, passed));
+    if (edge_ns <= taken_ns && ack_ns > taken_ns) snapshot_straddled++;
+  endtask
+
+  task automatic test_snapshot();
+    load_case("snapshot");
+    if (blocks_in != 1) fail($sformatf("the snapshot case holds %0d blocks, not 1", blocks_in));
+    ready_mode = READY_HOLD_STATUS;
+    power_up();
+    start_checker(1'b1);
+    fork
+      begin
+        for (int round = 0; round < SNAPSHOT_POINTS; round++) play_stim(round);
+      end
+      begin
+        for (int point = 0; point < SNAPSHOT_POINTS; point++)
+          snapshot_point(point, SNAPSHOT_FIRST_NS + point * SNAPSHOT_STEP_NS);
+      end
+    join
+    wait_outputs(SNAPSHOT_POINTS);
+    settle(2000);
+    reg_expect(REG_STATUS, {8'd0, 8'(SNAPSHOT_POINTS), 8'(SNAPSHOT_POINTS), 8'd0}, 32'h00FF_FF10, "STATUS after the sweep");
+    $display("snapshot: %0d reads with T from %0.2f to %0.2f ns after the request edge, %0d in flight at T",
+             SNAPSHOT_POINTS, SNAPSHOT_FIRST_NS, SNAPSHOT_FIRST_NS + (SNAPSHOT_POINTS - 1) * SNAPSHOT_STEP_NS,
+             snapshot_straddled);
+    $display("snapshot: %0d reads saw the word not yet counted, %0d saw it counted", snapshot_before, snapshot_after);
+    if (snapshot_before == 0 || snapshot_after == 0 || snapshot_straddled == 0)
+      fail("the sweep of STATUS reads did not reach both sides of a status word being taken");
   endtask
 
   // ------------------------------------------------------------------
@@ -1480,6 +1660,9 @@ module ulrx_tb;
       "overlap": test_overlap();
       "faults": play_case("faults", READY_RANDOM);
       "idleclose": play_case("idleclose", READY_RANDOM);
+      "cases": play_cases();
+      "idlewait": test_idlewait();
+      "snapshot": test_snapshot();
       "backpressure": begin
         play_case("backpressure", READY_STALLS);
         $display("backpressure: %0d long stalls, longest wait of a valid word %0d cycles", long_stalls, longest_stall);
