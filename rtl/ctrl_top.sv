@@ -53,6 +53,7 @@ module ctrl_top
   input  logic        dec_done,
   input  logic        dec_crc_ok,
   input  logic        dec_reencoded,
+  input  logic        blk_out_strobe,
 
   output logic [7:0]  status_flags
 );
@@ -423,7 +424,8 @@ module ctrl_top
 
       if (dec_done && decode_running && !dec_reencoded) begin
         sending <= 1'b1;
-      end else if (dec_cmd_ready) begin
+      end else if (blk_out_strobe) begin
+        // Cleared at the edge at which the register file counts the block as sent
         sending <= 1'b0;
       end
     end

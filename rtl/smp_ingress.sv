@@ -182,7 +182,10 @@ module smp_ingress
         take        = 1'b1;
         start_burst = 1'b1;
       end
-    end else if (block_open && idle_reached) begin
+    end
+
+    // The idle run closes the open block whether the buffer is empty or its head waits for the store
+    if (block_open && idle_reached && !pop) begin
       close_now = 1'b1;
     end
 

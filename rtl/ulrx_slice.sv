@@ -463,6 +463,7 @@ module ulrx_slice
     .dec_done             (dec_done),
     .dec_crc_ok           (dec_crc_ok),
     .dec_reencoded        (dec_reencoded),
+    .blk_out_strobe       (blk_out_strobe),
     .status_flags         (status_flags)
   );
 
