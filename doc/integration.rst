@@ -154,7 +154,8 @@ modes, with 5% OCV, setup at slow_1p08V_125C and hold at fast_1p32V_m40C. The la
 bank read registers, which are clocked behind their macros on purpose. The figures above are from
 ``make measure-layout`` on s9's extracted layout (limit 3.5 ns on the mean of ``clk`` at slow).
 
-Both resets are asynchronous and active low, and both clocks must run while either is asserted. The chip
+Both resets are asynchronous and active low, and both clocks must run while either is asserted.
+``clk_reg`` may stop while no register access is in flight and neither reset is asserted. The chip
 needs no timing relation between a reset and a clock, because the block's constraints bound the reset
 paths inside it to 7.30 ns.
 

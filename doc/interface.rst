@@ -72,10 +72,11 @@ these rules to the samples that it takes:
   dropped, and that burst is erased. A sample whose burst number is 4R or more is dropped.
 - A sample with burst number 0 and a block number other than the open block's closes the open block
   and opens the next one. A sample with another burst number and a block number other than the open
-  block's is dropped, and like any tag change it ends the current burst. The block stays open.
-- The open block also closes at the end of burst 4R-1, and after IDLE_LIMIT consecutive cycles with
-  ``smp_valid`` low. At a close every burst of the block that was not received complete is erased, and
-  the block is decoded from the rest.
+  block's is dropped, and like any tag change it ends the current burst. The block stays open unless
+  that burst was 4R-1.
+- The open block also closes at the end of burst 4R-1, also when another tag ends it early, and after
+  IDLE_LIMIT consecutive cycles with ``smp_valid`` low. At a close every burst of the block that was
+  not received complete is erased, and the block is decoded from the rest.
 - While no block is open, samples with a burst number other than 0, and samples with the block number
   of the block closed last, are dropped.
 
@@ -219,7 +220,7 @@ are ignored. Bits that no field below names read as zero and ignore writes.
 index  register           access     reset        a read returns
 ====== ================== ========== ============ ========================================================
 0x00   ID                 read only  0x554C_5201  the constant
-0x01   CAPABILITY         read only  0x0000_0308  LANES and the maximum number of passes (value for LANES = 8)
+0x01   CAPABILITY         read only  0x0000_0304  LANES and the maximum number of passes (LANES = 4)
 0x02   BLOCK_CFG          read/write 0x0000_0300  the settings that the next block to open will take
 0x03   IDLE_LIMIT         read/write 0x0000_0400  the idle limit, 1024 after reset
 0x04   STATUS             read only  0x0000_0000  state flags and block counters
@@ -244,17 +245,17 @@ IDLE_LIMIT  15:0    idle limit     consecutive cycles of ``clk`` with ``smp_vali
 STATUS      0       loading        a block is open
 STATUS      1       pass           a pass is running
 STATUS      2       last pass      the running pass is its block's last allowed one
-STATUS      3       decoder        the decoder is busy
+STATUS      3       decoder        the decoder is decoding or re-encoding (not while it only sends a block, which bit 4 shows)
 STATUS      4       sending        a block is being sent
-STATUS      15:8    sent           blocks sent, counted at each status word, wraps at 256
-STATUS      23:16   CRC passed     blocks sent with their CRC passed, wraps at 256
+STATUS      15:8    sent           blocks sent, counted when the MAC takes each status word, wraps at 256
+STATUS      23:16   CRC passed     blocks sent with their CRC passed, counted when the MAC takes each status word, wraps at 256
 PASS_CYCLES 15:0    worst          the longest burst pass since the core reset, in ``clk`` cycles
 PASS_CYCLES 31:16   last           the most recent burst pass, in ``clk`` cycles
 =========== ======= ============== =========================================================================
 
 A burst pass is counted from the later of the burst's start and the end of the burst before it, to its
-end. The specification's limit on it is 20 + 2400 / LANES cycles, 320 at 8 lanes. IDLE_LIMIT must be set
-above the longest gap that the front end leaves between the samples of one block.
+end. The specification's limit on it is 20 + 2400 / LANES cycles, 620 at this slice's 4 lanes.
+IDLE_LIMIT must be set above the longest gap that the front end leaves between the samples of one block.
 
 Requests that meet
 ==================
@@ -282,7 +283,9 @@ A read of STATUS or PASS_CYCLES while they change
 
 A new block's first sample while the store is held
   The sample is taken, closes the open block if there is one, and waits at the west edge until the
-  store allows the new block to open. ``smp_ready`` falls meanwhile.
+  store allows the new block to open. ``smp_ready`` falls meanwhile. The block opens when the store lets
+  the sample in. Idle cycles are counted throughout, so the block closes at once on opening if the run
+  has reached IDLE_LIMIT.
 
 Two bursts with the same tag
   A burst that comes a second time in one block is erased, and its second copy is dropped. Two copies
