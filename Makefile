@@ -139,7 +139,9 @@ picture: place
 # A stage depends on the stamp of its own inputs, a list of their SHA-256 sums that is rewritten only when a sum
 # changes, so a stage is redone when its inputs' content changes and not when only their dates do.
 STAMPS = $(FLOW_WORK)/stamps
-STAMP_synth = design.json flow/config.mk constraints/ulrx_slice.sdc $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# Synthesis reads only the file list from design.json, and the list is in the stamp through its files' lines,
+# so the bench's runs and the other entries there redo no stage.
+STAMP_synth = flow/config.mk constraints/ulrx_slice.sdc $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 STAMP_floorplan = flow/outline.mk flow/floorplan.tcl flow/macro_pins.tcl flow/read_registers.tcl flow/ties.tcl flow/tapcell.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/check_layout.tcl
 STAMP_place = flow/pins.tcl flow/island_room.tcl flow/place.tcl
 STAMP_cts = flow/clock_gates.tcl flow/cts.tcl
