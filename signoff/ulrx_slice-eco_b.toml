@@ -22,14 +22,15 @@ gds = "$work/results/ihp-sg13g2/ulrx_slice/eco_b/6_final.gds"
 start = "$base/results/ihp-sg13g2/ulrx_slice/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# The specification's ECO limits: at most 300 cells added and 1% of the base's instances moved
+# The specification's ECO limits: at most 300 cells added and 1% of the base's instances moved (681 of the
+# 68,132 standard cells of run s16's base, fill left out)
 [[goal]]
 figure = "cells_added"
 max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 684
+max = 681
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
