@@ -83,7 +83,7 @@
       "+test=workload",
       "+test=cases +cases=formats,reps16",
       "+test=overlap",
-      "+test=cases +cases=faults,idleclose",
+      "+test=cases +cases=faults,idleclose,tagclose",
       "+test=backpressure",
       "+test=idlewait",
       "+test=snapshot",

@@ -164,6 +164,8 @@ def settle_seeds(name, plans, idle_limit):
     for plan in plans:
         for _ in range(SEED_TRIES):
             events, infos, _ = case_events([plan], idle_limit)
+            # A block that only the next block's first sample closes is closed here by an idle run
+            events.insert(-1, ("idle", idle_limit))
             _, summaries = model.simulate(events)
             if len(summaries) == 1 and plan.require(summaries[0], infos[0]):
                 break
@@ -266,6 +268,11 @@ def case_plans():
             BlockPlan(2, 2, 2, 4, high, 6200, 1, with_erased([15], first_pass_ok),
                       faults=(("missing", 15),), idle_after=2000),
         ]),
+        "tagclose": (1024, [
+            BlockPlan(0, 0, 1, 5, high, 13100, 0, with_erased([3], first_pass_ok), faults=(("missing", 3),)),
+            BlockPlan(0, 0, 1, 6, high, 13200, 1, with_erased([3], first_pass_ok),
+                      faults=(("short", 3, 100), ("repeat", 3, 1))),
+        ]),
         "idlewait": (49, [
             BlockPlan(0, 4, 1, 0, high, 12100, 1, first_pass_ok, gaps=False),
             BlockPlan(0, 2, 1, 7, high, 12200, 2, with_erased(list(range(7, 16)), first_pass_ok), gaps=False,
@@ -367,6 +374,11 @@ are erased, and the samples sent after it carry the closed block's number and ar
 then in its only pass, which has not yet finished its own burst 7, so at the ports the pause falls
 while those two samples wait for the store with ``smp_ready`` low. ``snapshot`` is one short block,
 which the testbench sends round after round.
+
+Neither block of ``tagclose`` closes at the 148th sample of its burst 3. Block 0 loses that burst, so
+the first sample of block 1 closes block 0 and then opens block 1. Block 1 sends 100 samples of burst 3
+and then its burst 1 again. The first sample of that repeat ends burst 3 early, which closes the block,
+and with no block open the repeat is dropped.
 
 Block 3 of ``workload`` loses its first two repetitions: burst 0 brings 74 samples and bursts 1 to 7
 never come. Its pass limit of 1 makes its only pass the last, and with bursts 0 to 7 erased the store
