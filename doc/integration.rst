@@ -9,13 +9,11 @@ blocks leave for the MAC on the east edge, and the register port and the test pi
 edge. What the ports and registers do is specified in the interface specification, and the floorplan and
 clocking in the design plan. Here we collect what the chip needs to place, supply and time the block.
 
-The three revisions are those of release 1.0, built and signed off together by run s12: ``make signoff``
-on a clean checkout of commit f809fbb, which takes the base from synthesis through routing, the timing ECO
-stage and ``final``, then lays out each ECO revision on the base's final database, and signs off all
-three. Each ended SIGNOFF PASS, and so did ``signoff run --release`` on each. The base's final database is
-bit for bit that of runs s9, s10 and s11, so figures measured on s9's layout hold for it. Some of the
-project's own checks are open (section Open). Each measured figure below names its run from the table of
-runs.
+The layout described here is run s16's: ``make signoff`` takes the base from synthesis through routing,
+the timing ECO stage and ``final``, then lays out each ECO revision on the base's final database, and
+signs off all three. The README gives each revision's verdict. Some of the project's own checks are
+open (section Open). Each measured figure below names its run from the table of runs; figures of the
+outline and the floorplan that s16 did not change keep the run that first measured them.
 
 Outline and layers
 ==================
@@ -31,10 +29,10 @@ figure                       value                            run
 die                          2,700 x 1,701 um (4,592,700 um2) s9
 core                         2,679.84 x 1,678.32 um           s9
 starting utilization         47.1%                            r10
-standard cells, routed       65,951 and 2,105 antenna diodes  s9
-cells and macros over core   53.0%                            s9
-signal wire                  4,752,793 um, 478,665 vias       s9
-power on the test workload   66.42 mW at typ                  s9
+standard cells, routed       66,029 and 2,103 antenna diodes  s16
+cells and macros over core   53.2%                            s16
+signal wire                  4,752,117 um, 476,966 vias       s16
+power over the busy window   101.4 mW at fast                 s16
 ============================ ================================ =====
 
 The block uses Metal1 to TopMetal1, and its signals route on Metal2 to TopMetal1. The LEF view blocks
@@ -98,12 +96,11 @@ the block's drop.
 figure                                              value                                   run
 =================================================== ======================================= =====
 specification's limit on the block, per rail        2%
-power over the busy window at fast                  101.0 mW (80.8 mW at typical)           s13
-block drop from the feed points, fast, 1.32 V       0.336% (4.43 mV) on VDD, 0.107% (1.41   s13
+power over the busy window at fast                  101.4 mW                                s16
+block drop from the feed points, fast, 1.32 V       0.110% (1.45 mV) on VDD, 0.115% (1.52   s16
                                                     mV) on VSS
-the same at typical and slow                        0.174% and 0.171% on VDD                i1
-share left to the chip grid                         1.664% of the rail (VDD)                s13
-worst current density against the kit's limit       0.39 of Metal1's limit (make em)        s13
+share left to the chip grid                         1.664% of the rail                      s13
+worst current density against the kit's limit       0.24 of Metal1's limit (make em)        s16
 =================================================== ======================================= =====
 
 Release 1.0's figure, 0.175% on s9's layout, was taken at 66.42 mW over the whole workload at typical and
@@ -116,9 +113,10 @@ clock, so one window does not give every rail's worst. At fast the whole workloa
 VDD and 0.128% on VSS (run i2, s13's layout), so VSS is again worse over the whole run, but VDD's 0.336% over
 the window stays the largest drop of either rail.
 
-The figures above are from release 1.0's layout (s13). On the layout with the soft buffers' gap (review row
-33), run s14's analysis over the same window at fast gave 101.63 mW and 1.86 mV (0.141%) on VDD and 1.33 mV
-(0.10%) on VSS, with ``make em`` passing at 0.30 of Metal1's limit; that layout is not signed off yet.
+The share left to the chip grid stays the one given with release 1.1's checks, 2% less release 1.0's
+layout's 0.336% on VDD (s13), so the chip's budget does not move with each layout. s16's drop is below
+that on both rails. The other corners and the whole workload, the paragraph above, were measured on
+release 1.0's layout and were not run on s16's.
 
 The flow's own final report (``6_report.log``) prints a worst drop of 4.31% on VDD and 3.05% on VSS on the
 same layout. Run i1 traces it: the feed model changes it by less than 0.3 mV, the database's Metal1
@@ -134,8 +132,8 @@ specification gives no figure at 125 C. Signal and clock nets are not checked, b
 currents only for the supply nets and the flow has no current-density analysis of signal wires. At the flow's
 default activity (run m1, 265 mW, the database's resistances) the Metal1 rails under the estimator's solver
 carry up to 2.19 times their limit. Over the busy window with the kit's resistances the worst Metal1
-segment carries 0.39 of its limit at fast (s13), 0.25 at typical and 0.23 at slow (run i1), and every
-other layer less than 0.07 of its own.
+segment carries 0.39 of its limit at fast on release 1.0's layout (s13), 0.25 at typical and 0.23 at
+slow (run i1), and every other layer less than 0.07 of its own. On s16's layout it is 0.24 at fast.
 
 Clocks and resets
 =================
@@ -143,16 +141,16 @@ Clocks and resets
 =========== ====== ================ ================ =====================================================
 clock       edge   ``func``         ``shift``        insertion delay at the registers
 =========== ====== ================ ================ =====================================================
-``clk``     west   137 MHz, 7.30 ns 25 MHz, 40 ns    2.998 ns mean at slow (2.725 to 3.817), 1.412 ns at
-                                                     fast, extracted (``make measure-layout`` in s9)
-``clk_reg`` south  50 MHz, 20 ns    25 MHz, 40 ns    0.445 ns mean at slow (0.434 to 0.453), 0.197 ns at
-                                                     fast, extracted (s9)
+``clk``     west   137 MHz, 7.30 ns 25 MHz, 40 ns    2.950 ns mean at slow (2.720 to 3.569), 1.385 ns at
+                                                     fast, extracted (``make measure-layout`` in s16)
+``clk_reg`` south  50 MHz, 20 ns    25 MHz, 40 ns    0.440 ns mean at slow (0.434 to 0.445), 0.195 ns at
+                                                     fast, extracted (s16)
 =========== ====== ================ ================ =====================================================
 
 The two clocks need no phase relation. Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns in both
 modes, with 5% OCV, setup at slow_1p08V_125C and hold at fast_1p32V_m40C. The late end of ``clk`` is the
 bank read registers, which are clocked behind their macros on purpose. The figures above are from
-``make measure-layout`` on s9's extracted layout (limit 3.5 ns on the mean of ``clk`` at slow).
+``make measure-layout`` on s16's extracted layout (limit 3.5 ns on the mean of ``clk`` at slow).
 
 Both resets are asynchronous and active low, and both clocks must run while either is asserted.
 ``clk_reg`` may stop while no register access is in flight and neither reset is asserted. The chip
@@ -193,7 +191,7 @@ every port in ``shift``                                    its clock   40 ns    
 ========================================================== =========== ======== =============== =====
 
 All outputs come straight from registers. Port registers are clocked within 0.5 ns of their clock's
-mean arrival, which run s9 met (0.368 ns at most, at slow). ``scan_en`` and ``scan_mode`` are held at 0 in ``func`` at sign-off. The
+mean arrival, which run s16 met (0.262 ns at most, at slow). ``scan_en`` and ``scan_mode`` are held at 0 in ``func`` at sign-off. The
 Liberty views do not time them, nor ``reg_wdata[31:16]``, which no register reads.
 
 Scan
@@ -202,7 +200,7 @@ Scan
 Scan is full, with eight chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are
 on ``clk`` and chain 7 on ``clk_reg``, so no chain crosses a clock domain and no lockup latch is needed.
 In run r10 the chains hold 1,044 or 1,045 registers on ``clk`` and 71 on ``clk_reg`` (7,381 in all), and
-``make scan-shift`` shifted through every chain of s9's final netlist.
+``make scan-shift`` shifted through every chain of s16's final netlist.
 
 =========== ============= =========== =====================================================================
 mode        ``scan_mode`` ``scan_en`` the block
@@ -237,8 +235,8 @@ ECO B    ``ulrx_slice-eco_b``   OFFSET_INCREMENT at 0x07, read/write, 12 bits  s
 In ECO A a burst whose energy is below the threshold is not combined, and software that wants one
 threshold for a whole block writes it while STATUS shows no pass running. In ECO B the increment sets a
 carrier-offset ramp, and software writes it only once every block opened before the write has been sent.
-The interface specification of each revision gives the full outcome. ECO A adds 11 flops and 107 gates, and
-ECO B 15 flops and 137 gates, within the specification's 16 and 150 (``scripts/eco_count.py`` in run s12,
+The interface specification of each revision gives the full outcome. ECO A adds 11 flops and 106 gates, and
+ECO B 15 flops and 135 gates, within the specification's 16 and 150 (``scripts/eco_count.py`` in run s16,
 against its base netlist). ECO B keeps the base's two angle accumulators and connects only their
 step, start and load pins again.
 The new flops join existing clock leaves and chains. The chain lengths, and with them the test
@@ -248,32 +246,34 @@ Hand-off views
 ==============
 
 ``make views`` builds every view of the base from the final database into ``build/flow/views`` and checks
-each one before it takes its final name. The views are not committed. Run s12 built and checked them all
-on its final database, as s9 did on the same layout. ``make signoff-revisions`` builds each ECO revision's views the same way, from the
-revision's own final database.
+each one before it takes its final name. The views are not committed. Run s16 built and checked the
+base's views on its final database. ``make signoff-revisions`` builds each ECO revision's views the same
+way, from the revision's own final database; s16's revisions had not reached them when this was
+written.
 
 ================== ======================================================== =================================
 target             view                                                     state
 ================== ======================================================== =================================
-``views-gds``      ``ulrx_slice.gds`` (from ``make final``)                 built in s12
-``views-lef``      ``ulrx_slice.lef``, abstract with supply pins on         built in s12
+``views-gds``      ``ulrx_slice.gds`` (from ``make final``)                 built in s16
+``views-lef``      ``ulrx_slice.lef``, abstract with supply pins on         built in s16
                    TopMetal1 and TopMetal2 left free
-``views-lib``      ``ulrx_slice_slow_1p08V_125C.lib``,                      built in s12
+``views-lib``      ``ulrx_slice_slow_1p08V_125C.lib``,                      built in s16
                    ``ulrx_slice_typ_1p20V_25C.lib``,
                    ``ulrx_slice_fast_1p32V_m40C.lib``, ``func`` mode
-``views-netlist``  ``ulrx_slice.v`` and ``ulrx_slice.pg.v``, without fill,  built in s12
+``views-netlist``  ``ulrx_slice.v`` and ``ulrx_slice.pg.v``, without fill,  built in s16
                    tap and end-cap cells
-``views-spef``     ``ulrx_slice_<corner>.spef`` for the same three corners  built in s12
-``views-sdc``      ``ulrx_slice.sdc`` (``func``), ``ulrx_slice_shift.sdc``, built in s12
+``views-spef``     ``ulrx_slice_<corner>.spef`` for the same three corners  built in s16
+``views-sdc``      ``ulrx_slice.sdc`` (``func``), ``ulrx_slice_shift.sdc``, built in s16
                    ``ulrx_slice_final.sdc`` (the flow's own)
-ECO A, ECO B       every view above, from the revision's final database     built in s12
+ECO A, ECO B       every view above, from the revision's final database     not built from s16
 ================== ======================================================== =================================
 
 Each SPEF view carries sign-off's RC at its corner. The kit has one set of extraction rules, so the
 extracted capacitance is taken 12% up at slow, as extracted at typical and 12% down at fast, with the
-resistance as extracted, and each Liberty view is timed on its corner's SPEF. The fast Liberty view uses the SRAMs' -55 C view, since they have none at -40 C. The
-Liberty views time ``func`` only, and the chip times ``shift`` from the netlist, the SPEF and
-``ulrx_slice_shift.sdc``.
+resistance as extracted, and each Liberty view is timed on its corner's SPEF. In s16 the slow SPEF holds
+1.1200 times the typical one's net capacitance and the fast SPEF 0.8800 times (run v1). The fast Liberty
+view uses the SRAMs' -55 C view, since they have none at -40 C. The Liberty views time ``func`` only, and
+the chip times ``shift`` from the netlist, the SPEF and ``ulrx_slice_shift.sdc``.
 Both mode SDCs source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, and the chip's timing tool needs
 that file to read them.
 
@@ -285,11 +285,11 @@ Each item below stands in the pending list of the sign-off configuration or in t
 ============================================= ===================================================== =====
 item                                          figure                                                run
 ============================================= ===================================================== =====
-ECO readiness                                 room near the angle stage, 275 cells against 300      s9
-placed size                                   68,056 cells against the 32,000-cell estimate         s9
+ECO readiness                                 room near the angle stage, 182 cells against 300      s16
+placed size                                   68,132 cells against the 32,000-cell estimate         s16
 gated clock groups (tree report's own limit)  3 groups 0.160 to 0.165 ns late against 0.15 ns       s9
-kit's extra rules and density                 not run
+density rules                                 not run
 ============================================= ===================================================== =====
 
-Run s12 built and signed off all three revisions at f809fbb, which is release 1.0, and each revision's
-views were built and checked on its own final database by its own checks in that run.
+Run s12 built and signed off all three revisions at f809fbb, which is release 1.0. Run s16 built the
+base and both revisions of the current RTL; the revisions' sign-off is open (README, section Open).
