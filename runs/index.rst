@@ -99,7 +99,7 @@ m1   deb2632    grid current   --         --        --        --       --    2,6
 s13b bcb0f0c    sign-off       +0.124     0         +0.046    0        0     2,679.84 x 1,678.32 um    s13's layout with the extra rules: PASS, 29 passed; M1.b and NW.b1 in the memories, not counted
 s14  b094ee8    sign-off       +0.0325    0         +0.0445   0        --    2,679.84 x 1,678.32 um    clean checkout, soft buffers 1.92 um apart: DRC passes, 0 M1.b; FAIL clocks, 4 pins at 196 ps
 s15  4bf9253    sign-off       +0.0319    0         +0.0471   0        --    2,679.84 x 1,678.32 um    s14's route through the clock-pin ECO stage; 2 buffers; clocks passes; DRC not ended
-s16  2ec7744    sign-off       +0.0637    0         +0.0503   0        0     2,679.84 x 1,678.32 um    the mended RTL laid out (flow at b074ac0, same RTL); S16_NOTE
+s16  2ec7744    sign-off       +0.0637    0         +0.0503   0        0     2,679.84 x 1,678.32 um    the mended RTL laid out (flow at b074ac0, same RTL); every check passed but the DRC's extra part 4, not ended; release run PASS, 30 passed
 v1   2ec7744    routed         --         --        --        --       --    2,679.84 x 1,678.32 um    hand-off SPEFs of s16's route at 1.12, 1.0 and 0.88 times the extracted capacitance
 t16  455b515    RTL            --         --        --        --       --    --                        bench, coverage, mutants and gatesim with the case tagclose, on s16's netlists
 ==== ========== ============== ========== ========= ========= ======== ===== ========================= =========================

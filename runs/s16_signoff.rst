@@ -62,3 +62,121 @@ Hand-off SPEF at sign-off's RC
 the ECO stage had ended) wrote the three SPEFs with "capacitance times 1.12", "1.0" and "0.88". Their
 total net capacitance is 870.757 pF at slow, 777.461 pF at typical and 684.166 pF at fast, ratios 1.1200
 and 0.8800. Each passed its own check.
+
+Sign-off of the base
+====================
+
+The command started at 00:41. Its worst paths are in ``s16_timing_base.txt``: setup at slow +0.0637 ns
+(``u_eq.u_channel.read_data[31]`` to ``head_q[10]``), +0.983 at typical and +1.405 at fast; hold +0.0503
+ns at fast (the west input ``smp_iq[3]`` into ``u_ingress.entry_iq[3]``) in both modes; ``shift`` setup
++2.150 ns at slow (``rst_n``, a path delay). Clock-pin slew 130.65 ps at typical, port registers 0.262 ns
+(``clk``) and 0.006 ns (``clk_reg``) from their means at slow. Power 101.4 mW over the busy window at
+fast; IR 0.110% (1.45 mV) on VDD and 0.115% (1.52 mV) on VSS from the feed points.
+
+Every check but the DRC had passed by 02:20 (lock, design, size, structure, crossings, antenna, bench,
+grid, equiv, placement, coverage, parasitics, electrical, slack, corners, lvs, power, macros,
+constrained, clocks, exceptions, sdc, routing, ir, rtl, gatesim, mutants). The DRC's main deck parts
+ended with no marker in ``front`` and ``back``; ``wells`` holds the 516 NW.b1 markers inside ``u_surv``
+and ``u_bank5`` that s13 and s14 had, which the command does not count. Parts 1, 2, 3 and 5 of the extra rules ended
+with no marker, and part 0 ended by 03:03 with 0 markers. Part 4 had run 3 h 2 min at 03:55,
+when this was written, and the run was ended by the stop that landed this record. So the base's
+``make signoff`` has no verdict, did not write its figures to runs/signoff.csv, and did not run its
+own-check loop; the own checks below were run by hand instead.
+
+The mutant draw left three survivors. Two are listed (the -512 tap limit, ``offered`` stuck at 1). The
+third was new::
+
+  survivor 105 (control): rtl/smp_ingress.sv:158: 'head_valid && same_tag' stuck at 1 as the condition
+  of 'if (current_discard) begin', in the logic of u_ingress.close_now
+
+In close_now's logic it loses the two closes of the new-tag branch: a burst-0 sample of another block
+number, and burst 4R-1 ended early by another tag. No case reached either, since every block of every
+case closed at the 148th sample of its last burst or by an idle run. The bench case ``tagclose`` (455b515)
+has both: a block whose burst 3 is missing, closed by the next block's first sample, and a block whose
+burst 4R-1 is ended after 100 samples by a repeated burst 1. A copy of the RTL with the mutant in
+close_now hangs on it ("watchdog: no sample, output word or register transfer for 250000 cycles") and
+passes without it; the real RTL passes. Run t16 (``signoff run --only lock,design,bench,coverage,mutants,gatesim``
+at 455b515 on s16's netlists): bench 15 of 15, coverage 99.13% lines and 97.85% branches, mutants 96.7%
+and 95% (19 of 20 control mutants caught, 105 among them), gatesim 22 of 22.
+
+Release run of the base
+=======================
+
+``signoff run --release`` on s16's databases in the clone. Its first run, started at 00:45, failed only
+``record``, because runs/signoff.csv still held s12's rows::
+
+  fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_busy_from_ns, bench_busy_to_ns
+  fail excepted_endpoints: 7566, recorded as 7570 (within 0.02)
+  fail power_mw: 101.4, recorded as 66.417 (within 1.33)
+
+``signoff run --only bench,exceptions,power --record`` renewed those eight figures, and the release run
+started again at 01:51 ended at 02:35::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS ulrx_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its DRC ran the kit's deck without the extra rules (590 rules, 0 markers), as a release run does for a
+design of over 10,000 cells. ``make em`` on the first release run's IR files passed, worst Metal1 0.242
+of its limit.
+
+Own checks of the base
+======================
+
+Run by hand in the clone beside the command, one after another (``make CHECK``), so that they did not
+wait for the DRC:
+
+========================= ======== ===============================================================
+check                     result   figure
+========================= ======== ===============================================================
+scan-shift                pass     01:51 to 01:57
+reset-x                   pass
+measure-layout            pass     ``clk`` mean 2.950 ns at slow (2.720 to 3.569), 1.385 ns at fast;
+                                   worst port register -0.230 ns (``u_ingress.idle_count[14]``)
+eco-ready                 fail     3,138 um2 free near the angle stage, 182 cells against 300 (218
+                                   in s14); 511 at the accumulate enable
+views                     pass     SPEFs "capacitance times 1.12", "1.0" and "0.88"; each Liberty
+                                   view timed on its corner's SPEF
+test-scan-shift           pass
+test-reset-x              pass
+test-measure-layout       pass
+test-eco-ready            pass
+test-views                pass
+test-flow-checks          pass
+test-eco-stage            pass
+test-em                   pass
+em                        pass     on the first release run's IR files: worst Metal1 0.242 of its
+                                   limit
+========================= ======== ===============================================================
+
+Revisions
+=========
+
+Both started at 00:41 on this base, each from its patch, and were laid out on the base's final database:
+
+=================== ===================================== =====================================
+figure              ECO A                                 ECO B
+=================== ===================================== =====================================
+count               106 gates, 11 flops                   135 gates, 15 flops (213 kept gates
+                                                          reused, 81 pins rewired)
+layout              139 cells added, 1 moved (limits 300  210 cells added, 1 moved
+                    and 681)
+timing ECO stage    setup +0.064 to +0.036 ns, hold       setup -0.094 to +0.040 ns, hold
+                    +0.055 to +0.054 ns: check failed     +0.029 to +0.029 ns: "eco check: clean"
+=================== ===================================== =====================================
+
+ECO A's stage found no setup or hold to repair, but ``repair_design`` buffered 12 nets of the revision
+(10 capacitance, 1 slew and 1 fanout violations; 4 buffers, 1 resize). After the route of the 8 changed
+nets, ``_095263_/Y`` on the base's worst path, ``u_eq.u_channel``'s ``head_q[10]``, carried 2 fF more
+(0.019 to 0.021 pF) and the path's arrival went from 9.766 to 9.795 ns. Whether that net was routed
+again or only lies beside one that was is not known. The stage's check fails on any endpoint that
+ends worse than it started, so ECO A stopped before its GDS and sign-off. The path is the base's, at
++0.064 ns after the base's own stage, whose setup margin is 0.05 ns; the stage repairs before its route
+and extraction and has no round after them. Not fixed in this run.
+
+ECO B went on to its GDS and sign-off, which had not ended when this was written.
+
+CI
+==
+
+``.ci/run`` on a clean clone of 5d1d7ff (``tagclose`` included) with an empty HOME exited 0 in 19 min 38 s,
+beside the sign-off runs.
