@@ -33,11 +33,19 @@ proc extracted_slack {log corner check} {
   }
   return [list $wns $tns]
 }
-foreach {corner check} {slow setup fast hold} {
+# The worst slack may not end under the stage's margin for its check, nor under its value before the stage
+# where that was under the margin already. A change above the margin passes: a route of the changed nets moves
+# the coupling of the nets beside them by a few picoseconds (run s16: ECO A's hold 0.055 to 0.054 ns).
+set slack_failures 0
+foreach {corner check margin} [list slow setup $::env(ECO_CHECK_SETUP_MARGIN) fast hold $::env(ECO_CHECK_HOLD_MARGIN)] {
+  if {![string is double -strict $margin]} { error "eco check: no $check margin" }
   lassign [extracted_slack $::env(ECO_CHECK_BEFORE) $corner $check] wns_before tns_before
   lassign [extracted_slack $::env(ECO_CHECK_AFTER) $corner $check] wns_after tns_after
-  puts "eco check: $corner $check wns $wns_before to $wns_after, tns $tns_before to $tns_after"
-  if {$wns_after < $wns_before} { lappend failures "$corner $check slack worse ($wns_after from $wns_before)" }
+  puts "eco check: $corner $check wns $wns_before to $wns_after, tns $tns_before to $tns_after, margin $margin"
+  if {$wns_after < $wns_before && $wns_after < $margin} {
+    lappend failures "$corner $check slack worse ($wns_after from $wns_before, margin $margin)"
+    incr slack_failures
+  }
 }
 
 # Opens after the route, from the extraction's list of drivers without parasitics
@@ -50,8 +58,9 @@ if {![regexp -line {^extracted: unannotated drivers (\d+)(.*)$} $text -> unannot
 puts "eco check: $unannotated drivers without parasitics$names"
 if {$unannotated} { lappend failures "$unannotated drivers without parasitics (opens)" }
 
+# Exit status 3 says that slack alone failed, for which the stage repairs again (mk/eco_stage.mk)
 if {[llength $failures]} {
   puts "eco check: failed: [join $failures {; }]"
-  exit 1
+  exit [expr {[llength $failures] == $slack_failures ? 3 : 1}]
 }
 puts "eco check: clean"
