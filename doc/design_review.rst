@@ -365,3 +365,17 @@ the floorplan check that CI runs on the placed design. A check marked (planned) 
        s14's routed database it finds those four pins and inserts two buffers. Clustering in the tree
        builder itself was not changed, since that redoes the flow from the tree.
      - Run s14's clocks check; run s15, s14's route through the new stage.
+   * - 35
+     - The timing ECO stage repairs on the extraction of its input, routes the nets that it changed and
+       extracts again, but nothing repairs on that last extraction. In run s16, ECO A's stage buffered 12
+       of the revision's nets (``repair_design``), and after their route the base's worst path
+       (``u_eq.u_channel.head_q[10]``) read +0.036 ns at slow against +0.064 ns before, one net on it
+       2 fF heavier; hold went from +0.055 to +0.054 ns. The stage's check failed any slack that ended
+       worse, so ECO A had no GDS.
+     - medium
+     - When the check fails on slack alone, the stage repairs again on the last extraction, routes the
+       changed nets and extracts again, up to three rounds (``mk/eco_stage.mk``). The check fails a
+       corner's worst slack that ends under both its value before the stage and the stage's margin, so a
+       change of a few picoseconds above the margin passes. ``tests/cases/eco_stage`` has a bad input for
+       each corner against the margin.
+     - Run s16's ECO A stage; run s17, the second round on its files.
