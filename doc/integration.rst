@@ -9,9 +9,9 @@ blocks leave for the MAC on the east edge, and the register port and the test pi
 edge. What the ports and registers do is specified in the interface specification, and the floorplan and
 clocking in the design plan. Here we collect what the chip needs to place, supply and time the block.
 
-The layout described here is run s16's: ``make signoff`` takes the base from synthesis through routing,
-the timing ECO stage and ``final``, then lays out each ECO revision on the base's final database, and
-signs off all three. The README gives each revision's verdict. Some of the project's own checks are
+The layout described here is run s16's, signed off in run s17: ``make signoff`` takes the base from
+synthesis through routing, the timing ECO stage and ``final``, then lays out each ECO revision on the
+base's final database, and signs off all three. The README gives each revision's verdict. Some of the project's own checks are
 open (section Open). Each measured figure below names its run from the table of runs; figures of the
 outline and the floorplan that s16 did not change keep the run that first measured them.
 
@@ -248,8 +248,7 @@ Hand-off views
 ``make views`` builds every view of the base from the final database into ``build/flow/views`` and checks
 each one before it takes its final name. The views are not committed. Run s16 built and checked the
 base's views on its final database. ``make signoff-revisions`` builds each ECO revision's views the same
-way, from the revision's own final database; s16's revisions had not reached them when this was
-written.
+way, from the revision's own final database; run s17 built and checked both revisions' views.
 
 ================== ======================================================== =================================
 target             view                                                     state
@@ -265,7 +264,7 @@ target             view                                                     stat
 ``views-spef``     ``ulrx_slice_<corner>.spef`` for the same three corners  built in s16
 ``views-sdc``      ``ulrx_slice.sdc`` (``func``), ``ulrx_slice_shift.sdc``, built in s16
                    ``ulrx_slice_final.sdc`` (the flow's own)
-ECO A, ECO B       every view above, from the revision's final database     not built from s16
+ECO A, ECO B       every view above, from the revision's final database     built in s17
 ================== ======================================================== =================================
 
 Each SPEF view carries sign-off's RC at its corner. The kit has one set of extraction rules, so the

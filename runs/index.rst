@@ -102,6 +102,7 @@ s15  4bf9253    sign-off       +0.0319    0         +0.0471   0        --    2,6
 s16  2ec7744    sign-off       +0.0637    0         +0.0503   0        0     2,679.84 x 1,678.32 um    the mended RTL laid out (flow at b074ac0, same RTL); every check passed but the DRC's extra part 4, not ended; release run PASS, 30 passed
 v1   2ec7744    routed         --         --        --        --       --    2,679.84 x 1,678.32 um    hand-off SPEFs of s16's route at 1.12, 1.0 and 0.88 times the extracted capacitance
 t16  455b515    RTL            --         --        --        --       --    --                        bench, coverage, mutants and gatesim with the case tagclose, on s16's netlists
+s17  239f632    sign-off       +0.0637    0         +0.0503   0        0     2,679.84 x 1,678.32 um    s16's layouts: base, ECO A (stage round 2 at 41cc535) and ECO B each SIGNOFF PASS with the extra rules; release runs PASS
 ==== ========== ============== ========== ========= ========= ======== ===== ========================= =========================
 
 DRC is the router's count for r2 and the kit's deck for s1; it is not counted before routing. s1 is
@@ -170,6 +171,9 @@ Records
 - ``s16_signoff.rst``: the mended RTL laid out, the base's sign-off and release run, the revisions' layouts,
   the hand-off SPEFs at sign-off's RC (run v1) and the bench with ``tagclose`` (run t16);
   ``s16_timing_base.txt`` holds its worst paths, ``s16_routed.png`` its layout.
+- ``s17_signoff.rst``: sign-off of all three revisions on s16's layouts with the kit's extra rules, ECO A's
+  timing ECO stage in two rounds, the own checks and the release runs; ``s17_timing_eco_a.txt`` and
+  ``s17_timing_eco_b.txt`` hold the revisions' worst paths (the base's are s16's).
 - ``m1_current_density.rst``: the grid's segment currents on 5bc6dfc's routed layout at the flow's default
   activity, the solver's file format, and a hot spot on the Metal1 rails under the estimator's solver.
 
