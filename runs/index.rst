@@ -102,7 +102,7 @@ s15  4bf9253    sign-off       +0.0319    0         +0.0471   0        --    2,6
 s16  2ec7744    sign-off       +0.0637    0         +0.0503   0        0     2,679.84 x 1,678.32 um    the mended RTL laid out (flow at b074ac0, same RTL); every check passed but the DRC's extra part 4, not ended; release run PASS, 30 passed
 v1   2ec7744    routed         --         --        --        --       --    2,679.84 x 1,678.32 um    hand-off SPEFs of s16's route at 1.12, 1.0 and 0.88 times the extracted capacitance
 t16  455b515    RTL            --         --        --        --       --    --                        bench, coverage, mutants and gatesim with the case tagclose, on s16's netlists
-s17  239f632    sign-off       +0.0637    0         +0.0503   0        0     2,679.84 x 1,678.32 um    s16's layouts: base, ECO A (stage round 2 at 41cc535) and ECO B each SIGNOFF PASS with the extra rules; release runs PASS
+s17  239f632    sign-off       +0.0637    0         +0.0503   0        0     2,679.84 x 1,678.32 um    s16's layouts: base, ECO A (stage round 2 with 41cc535's stage) and ECO B each SIGNOFF PASS with the extra rules; release runs PASS
 ==== ========== ============== ========== ========= ========= ======== ===== ========================= =========================
 
 DRC is the router's count for r2 and the kit's deck for s1; it is not counted before routing. s1 is

@@ -30,8 +30,9 @@ ECO A's timing ECO stage
 
 In s16, ECO A's stage failed its check: after the route of the 8 nets that its repair changed, the base's
 worst path (``u_eq.u_channel.read_data[31]`` to ``head_q[10]``) read +0.036 ns at slow against +0.064 ns
-before. 41cc535 gives the stage repair rounds on its own extraction (review row 35). ``make eco-stage`` at
-41cc535 ran from a separate clone on ECO A's stage folder in s16's clone, with ECO A's ``RESULTS``,
+before. 41cc535 gives the stage repair rounds on its own extraction (review row 35). ``make eco-stage``
+ran from a separate clone at a working commit (d0cd2d3) whose stage differs from 41cc535's only in the
+name of a later round's route log (below), on ECO A's stage folder in s16's clone, with ECO A's ``RESULTS``,
 ``REPORTS`` and ``ECO_STAGE_HOLD_MARGIN=0.02`` as ``eco_a-eco-stage`` passes them, and with ``-o`` on
 ``eco.odb``, ``repaired.odb``, ``routed.log`` and ``5_route.odb``, so that round 1 was taken as s16 had
 made it. The recipe extracted round 1's database again and the check exited 3 (slack alone):
@@ -50,9 +51,10 @@ round        figures (``check_1.log``, ``repair_2.log``, ``route_2_1.log``, ``ch
 ============ ====================================================================================
 
 The old rule would still have failed round 2 on hold (+0.054 against +0.055 before); the new one fails a
-slack only under the stage's margin (0.02 ns for a revision's hold). An error in the first version of the
-round recipe wrote round 2's route log over round 1's ``route_1.log``; round 1's log was restored from a
-copy taken before the run and both were renamed to the recipe's fixed names (``route_1_1.log``,
+slack only under the stage's margin (0.02 ns for a revision's hold). At d0cd2d3 the round recipe named
+its route log ``route_$round_$attempt.log``, which the shell reads as ``route_1.log``, so round 2's route
+log was written over round 1's. 41cc535 writes ``route_${round}_${attempt}.log``. Round 1's log was
+restored from a copy taken before the run, and both were renamed to 41cc535's names (``route_1_1.log``,
 ``route_2_1.log``). ECO A's final database and GDS were then made with the commands of ``eco_a-final``
 (05:25 to 05:37).
 
